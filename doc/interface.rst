@@ -109,7 +109,7 @@ bits     field          meaning
 17       pressure       stopped by input pressure
 18       dropped        input buffer full, no data sent
 19       truncated      burst ended inside the codeword, no data sent
-23:20    limit          iteration limit in force for the codeword
+23:20    limit          iteration limit in force, after clamping to 1..10
 31:24    sequence       codeword number in arrival order, modulo 256
 =======  =============  ===================================================
 

@@ -217,7 +217,8 @@ The slot holding the older codeword then stops at its next row-group
 boundary in the same way as an early stop. Its status gives the row groups
 run and the pressure-stop flag, and its pass flag is 0. The condition is
 evaluated again only after the next load has finished, so one waiting
-codeword stops one decode.
+codeword stops one decode. When an early stop and a pressure stop fall on
+the same row-group boundary, the early stop wins.
 
 Parking and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +332,9 @@ at each of the 16 LLR positions of a beat. Pattern bit 0 is compared with
 the earliest of the 64 LLRs. A position matches when the Hamming distance is
 at most the threshold, and the earliest match wins. The delimiter must end
 within the first ``window`` beats of the burst; otherwise the burst is
-discarded and counted as having no delimiter. The payload begins with the
+discarded and counted as having no delimiter. Only 64-LLR spans that lie
+wholly inside the burst are compared, so the earliest match ends at the
+burst's LLR 63. The payload begins with the
 LLR after the delimiter, and the front end realigns it to 16-LLR beats.
 
 Assembly
@@ -398,27 +401,108 @@ Signals between the units that more than one unit must agree on. All are on
 ``clk`` and active high, and ``phase`` is the scheduler's cycle parity
 (0 = even), which every unit that touches a bank receives.
 
-=========================  ==================  ===================================================
-signal                     from, to            meaning
-=========================  ==================  ===================================================
-pay_valid, pay_data[63:0]  front end, assem.   payload beat, realigned to the delimiter's end
-pay_start                  front end, assem.   with the first payload beat of a burst
-pay_end                    front end, assem.   burst over (with or without a beat)
-pay_profile, pay_limit     front end, assem.   captured at burst start, held for the burst
-ib_wr_*                    assem., buffer      word write (odd cycles), address, 512-bit data
-cw_push_*                  assem., buffer      a complete codeword: profile, limit, sequence
-ib_rewind                  assem., buffer      give back the words of a dropped codeword
-ib_fill[8:0], ib_full      buffer              words held, no room for one more word
-status_push_*              assem., output      queue entry: kind, profile, limit, sequence, count
-slot_free[1:0]             scheduler, loader   slot can be loaded
-load_start, load_slot      loader, scheduler   load begins: profile, limit, sequence
-load_wr_en/addr/data       loader, APP         768-bit APP write on the slot's write parity
-load_done                  loader, scheduler   last word written
-cw_waiting                 buffer, scheduler   a complete codeword waits (pressure stop)
-result_valid[1:0]          scheduler, output   slot holds a parked result: sequence, status
-park_rd_req/slot/index     output, scheduler   read park word index of a slot
-park_rd_grant              scheduler, output   the read is issued this cycle
-park_rd_valid, data[767:0] APP, output         park word, a fixed two cycles after the grant
-result_release[1:0]        output, scheduler   park area of the slot is sent and free
-slot_busy[1:0]             scheduler, regs     occupancy, for OCCUPANCY and STATUS
-=========================  ==================  ===================================================
+============================  ====================  ===================================================
+signal                        from, to              meaning
+============================  ====================  ===================================================
+pay_valid, pay_data[63:0]     front end, assem.     payload beat, realigned to the delimiter's end
+pay_start                     front end, assem.     with the first payload beat of a burst
+pay_end                       front end, assem.     burst over (with or without a beat)
+pay_profile, pay_limit        front end, assem.     captured at burst start, held for the burst
+ib_wr_*                       assem., buffer        word write (odd cycles), address, 512-bit data
+cw_push_*                     assem., buffer        a complete codeword: profile, limit, sequence
+ib_rewind                     assem., buffer        give back the words of a dropped codeword
+ib_fill[8:0], ib_full         buffer                words held, no room for one more word
+status_push_*                 assem., output        queue entry: kind, profile, limit, sequence, count
+slot_free[1:0]                scheduler, loader     slot can be loaded
+load_start, load_slot         loader, scheduler     load begins: profile, limit, sequence
+load_wr_en/addr/data          loader, APP           768-bit APP write on the slot's write parity
+load_done                     loader, scheduler     last word written
+cw_waiting                    buffer, scheduler     a complete codeword waits (pressure stop)
+result_valid[1:0]             scheduler, output     slot holds a parked result: sequence, status
+park_rd_req/slot/index        output, scheduler     read park word index of a slot
+park_rd_grant                 scheduler, output     the read is issued this cycle
+park_rd_valid, park_rd_data   APP, output           park word, a fixed two cycles after the grant
+result_release[1:0]           output, scheduler     park area of the slot is sent and free
+slot_busy[1:0]                scheduler, regs       occupancy, for OCCUPANCY and STATUS
+============================  ====================  ===================================================
+
+Channel operating point
+-----------------------
+
+Performance figures and the sustained workload use BPSK over AWGN, with bit
+0 sent as +1. The noise variance is 1 / (2 R Eb/N0), where R = 14592 / 17280
+is the rate of the full-length codeword. Every profile uses the same R, so
+all profiles see the same noise per transmitted bit, as they do on one line.
+A received sample y becomes the LLR ``clip(round(8 y), -7, 7)``, rounded half
+away from zero, so one LSB is 1/8 of the signal amplitude.
+
+The operating point is Eb/N0 = 7.0 dB at that scale. Most LLRs saturate at
+this scale, yet an offset of 1 LSB converges faster with it than with a
+smaller one: at scales of 5 and 6 the same command gives 62.7 and 58.6 mean
+row groups over 100 codewords.
+
+We measured it with ``python3 -m model.channel``: 200 full-length codewords at
+limit 10, seeded, decoded by the reference model.
+
+====================================  ========================
+result                                value
+====================================  ========================
+mean iterations (status field)        2.87
+mean row groups                       54.0 (2.25 iterations)
+codewords at 2, 3 and 4 iterations    32, 163 and 5
+failures                              0 of 200
+====================================  ========================
+
+The early stop needs 24 clean row groups in a row, so a decode runs at least
+one full iteration after its last correction.
+The figures hold for our base matrix and will change with the standard's
+table. Limit tests use codewords of LLRs drawn uniformly from -7 to 7, which
+never converge.
+
+Throughput budget
+-----------------
+
+A slot holds a codeword for its load, its decode and its park. The load
+writes 2 (C + 12) words and the park reads 2C information words, two cycles
+a word, so T = 4 (C + 12) + 4C cycles. The decode takes two cycles for every
+read slot. A row group has one read slot per kept edge, plus its hold slots,
+plus the slots that the check-port rule adds, plus the slots lost to the
+scoreboard. The model adds check-port slots after a group's reads and
+stalls, until the group has half its check-bank accesses in slots, and does
+not count hold slots towards them. The decode ends with the last APP write
+of the final row group, 11 + 2 (E - 1) cycles after its last read. Two slots
+work side by side, so the block spends half a codeword's slot cycles on it.
+
+The table below comes from ``python3 -m model.schedule``, with 200 codewords
+of each profile at the channel operating point and limit 10. Reads, holds and
+check-port slots are per iteration from the second iteration on. Stalls are
+given for the first iteration and for each later one. Row groups are the
+mean per codeword, and cycles per 17280 received bits scale the block cycles
+to the full-length codeword.
+
+=======  =====  =====  =====  ==========  ======  ===  ==========  ===========  ============  =========
+profile  N      reads  holds  check-port  stalls  T    row groups  slot cycles  block cycles  per 17280
+=======  =====  =====  =====  ==========  ======  ===  ==========  ===========  ============  =========
+0        17280  540    1      0           0, 0    504  54.0        2997         1498          1498
+1        15744  488    3      0           0, 0    456  53.3        2691         1345          1477
+2        14208  438    4      0           0, 0    408  52.4        2390         1195          1454
+3        12672  386    2      0           0, 0    360  51.6        2070         1035          1411
+4        9984   300    1      0           0, 0    280  51.1        1598         799           1383
+5        7808   222    3      0           0, 0    208  49.9        1174         587           1299
+6        5760   154    2      0           0, 0    144  47.7        786          393           1179
+7        3712   84     2      37          25, 1   80   46.5        546          273           1270
+=======  =====  =====  =====  ==========  ======  ===  ==========  ===========  ============  =========
+
+Natural edge order leaves no scoreboard stall in profiles 0 to 6, because
+the base matrix keeps a column shared by block rows r and r + 1 within five
+edge positions in both rows. Profile 7 keeps three or four edges a row group,
+so its row groups follow each other closely. It stalls in the first
+iteration, where the check-port rule adds no slots because no records are
+read, and the check-port rule sets its pace after that.
+
+The sustained workload repeats a round of 15 codewords: eight of profile 0
+and one each of profiles 1 to 7, 208,128 bits in all. At the operating point
+the round takes 17,614 block cycles, which is 1462 cycles per 17280 bits
+against the specification's 2048. A codeword that reaches the limit adds its
+parity pass, about 1030 slot cycles at full length, and none did at the
+operating point.
