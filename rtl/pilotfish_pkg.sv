@@ -17,7 +17,7 @@ package pilotfish_pkg;
 
   // STATUS WORD
   typedef struct packed {
-    logic [7:0] sequence;
+    logic [7:0] sequence_number;
     logic [3:0] limit;
     logic       truncated;
     logic       dropped;
