@@ -158,6 +158,7 @@ module pilotfish_ldpc
     .rst                 (rst),
     .axi_clk             (axi_clk),
     .axi_rst             (axi_rst),
+    .scan_en             (scan_en),
     .s_axi_awaddr        (s_axi_awaddr),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
@@ -219,6 +220,7 @@ module pilotfish_ldpc
   codeword_assembler u_assembler (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .phase                (phase),
     .pay_valid            (pay_valid),
     .pay_data             (pay_data),
@@ -251,6 +253,7 @@ module pilotfish_ldpc
   input_buffer u_input_buffer (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .phase            (phase),
     .ib_alloc         (ib_alloc),
     .ib_wr_en         (ib_wr_en),
@@ -316,6 +319,7 @@ module pilotfish_ldpc
   output_formatter u_output (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .status_push          (status_push),
     .status_push_kind     (status_push_kind),
     .status_push_profile  (status_push_profile),

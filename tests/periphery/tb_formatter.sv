@@ -1,0 +1,409 @@
+// Unit testbench of output_formatter: status order, drop runs, park reads, beats and release.
+`timescale 1ns/1ps
+module tb_formatter;
+  import pilotfish_pkg::*;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         status_push = 1'b0;
+  logic [1:0]   status_push_kind = '0;
+  logic [2:0]   status_push_profile = '0;
+  logic [3:0]   status_push_limit = '0;
+  logic [7:0]   status_push_sequence = '0;
+  logic         status_room;
+  logic [1:0]   result_valid = 2'b00;
+  logic [31:0]  result_status [2];
+  logic         park_rd_req;
+  logic         park_rd_slot;
+  logic [4:0]   park_rd_index;
+  logic         park_rd_grant = 1'b0;
+  logic         park_rd_valid = 1'b0;
+  logic [767:0] park_rd_data = '0;
+  logic [1:0]   result_release;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [63:0]  out_data;
+  logic         out_last;
+  logic         out_status_valid;
+  logic         out_status_ready = 1'b0;
+  logic [31:0]  out_status;
+  logic         count_codeword;
+  logic         count_failed;
+  logic         count_dropped;
+  logic         count_truncated;
+
+  always #1 clk = !clk;
+
+  output_formatter dut (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (1'b0),
+    .status_push          (status_push),
+    .status_push_kind     (status_push_kind),
+    .status_push_profile  (status_push_profile),
+    .status_push_limit    (status_push_limit),
+    .status_push_sequence (status_push_sequence),
+    .status_room          (status_room),
+    .result_valid         (result_valid),
+    .result_status0       (result_status[0]),
+    .result_status1       (result_status[1]),
+    .park_rd_req          (park_rd_req),
+    .park_rd_slot         (park_rd_slot),
+    .park_rd_index        (park_rd_index),
+    .park_rd_grant        (park_rd_grant),
+    .park_rd_valid        (park_rd_valid),
+    .park_rd_data         (park_rd_data),
+    .result_release       (result_release),
+    .out_valid            (out_valid),
+    .out_ready            (out_ready),
+    .out_data             (out_data),
+    .out_last             (out_last),
+    .out_status_valid     (out_status_valid),
+    .out_status_ready     (out_status_ready),
+    .out_status           (out_status),
+    .count_codeword       (count_codeword),
+    .count_failed         (count_failed),
+    .count_dropped        (count_dropped),
+    .count_truncated      (count_truncated)
+  );
+
+  localparam int DECODED = 0;
+  localparam int DROPPED = 1;
+  localparam int TRUNCATED = 2;
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $display("FAIL %0t: %s", $time, text);
+    errors++;
+  endtask
+
+  function automatic logic info_bit(input int sequence_number, input int index);
+    logic [31:0] mixed;
+    mixed = 32'(sequence_number) * 32'd2246822519 + 32'(index) * 32'd2654435761;
+    return mixed[17];
+  endfunction
+
+  // EXPECTED STATUS WORDS, by sequence number
+  logic [31:0] status_by_sequence [int];
+  int          kind_by_sequence [int];
+  int          profile_by_sequence [int];
+  int          decoded_order [$];         // sequence numbers of decoded codewords
+  int          pushed = 0;
+  int          words_seen = 0;
+  int          beats_seen = 0;
+  int          expect_codeword = 0;
+  int          expect_failed = 0;
+  int          expect_dropped = 0;
+  int          expect_truncated = 0;
+  int          seen_codeword = 0;
+  int          seen_failed = 0;
+  int          seen_dropped = 0;
+  int          seen_truncated = 0;
+  int          beat_index = 0;
+  logic        status_presented [int];
+
+  function automatic logic [31:0] plain_word(input int sequence_number, input int kind, input int profile,
+                                             input int limit);
+    return {8'(sequence_number), 4'(limit), kind == TRUNCATED, kind == DROPPED, 3'b000, 3'(profile), 12'd0};
+  endfunction
+
+  logic room_during_push;
+
+  task automatic push(input int kind, input int profile, input int limit);
+    @(negedge clk);
+    status_push = 1'b1;
+    #0.5;
+    room_during_push = status_room;
+    status_push_kind = 2'(kind);
+    status_push_profile = 3'(profile);
+    status_push_limit = 4'(limit);
+    status_push_sequence = 8'(pushed);
+    kind_by_sequence[pushed] = kind;
+    profile_by_sequence[pushed] = profile;
+    if (kind == DECODED) begin
+      decoded_order.push_back(pushed);
+    end else begin
+      status_by_sequence[pushed] = plain_word(pushed, kind, profile, limit);
+    end
+    pushed++;
+    @(negedge clk);
+    status_push = 1'b0;
+  endtask
+
+  // STATUS CHANNEL CHECK
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (count_codeword) seen_codeword++;
+      if (count_failed) seen_failed++;
+      if (count_dropped) seen_dropped++;
+      if (count_truncated) seen_truncated++;
+      if (out_status_valid) begin
+        status_presented[int'(out_status[31:24])] = 1'b1;
+      end
+      if (out_status_valid && out_status_ready) begin
+        int expected_sequence;
+        expected_sequence = words_seen;
+        if (int'(out_status[31:24]) != expected_sequence % 256) begin
+          fail($sformatf("status word for sequence %0d, expected %0d", out_status[31:24], expected_sequence));
+        end else if (!status_by_sequence.exists(expected_sequence)) begin
+          fail($sformatf("status word for sequence %0d before its result", expected_sequence));
+        end else if (status_by_sequence[expected_sequence] != out_status) begin
+          fail($sformatf("status word %h, expected %h", out_status, status_by_sequence[expected_sequence]));
+        end else begin
+          logic [31:0] w;
+          w = out_status;
+          if (!w[18] && !w[19]) begin
+            expect_codeword++;
+            if (!w[16]) expect_failed++;
+          end
+          if (w[18]) expect_dropped++;
+          if (w[19]) expect_truncated++;
+        end
+        words_seen++;
+      end
+    end
+  end
+
+  // DATA CHANNEL CHECK
+  always @(negedge clk) begin
+    if (!rst && out_valid && out_ready) begin
+      if (decoded_order.size() == 0) begin
+        fail("data beat with no decoded codeword");
+      end else begin
+        int sequence_number;
+        int beats;
+        logic [63:0] expected;
+        sequence_number = decoded_order[0];
+        beats = int'(profile_beats(3'(profile_by_sequence[sequence_number])));
+        for (int b = 0; b < 64; b++) begin
+          expected[b] = info_bit(sequence_number, 64 * beat_index + b);
+        end
+        if (out_data != expected) begin
+          fail($sformatf("sequence %0d beat %0d is %h, expected %h", sequence_number, beat_index, out_data,
+                         expected));
+        end
+        if (out_last != (beat_index == beats - 1)) begin
+          fail($sformatf("sequence %0d beat %0d last %0b", sequence_number, beat_index, out_last));
+        end
+        beats_seen++;
+        beat_index++;
+        if (beat_index == beats) begin
+          beat_index = 0;
+          void'(decoded_order.pop_front());
+        end
+      end
+    end
+  end
+
+  // FAKE DECODE CORE
+  // Decoded codewords take a slot in sequence order and finish after a random time, so the
+  // two slots finish in either order.
+  int          waiting [$];               // decoded codewords not yet in a slot
+  int          slot_sequence [2];
+  logic        slot_held [2];
+  int          slot_timer [2];
+  int          words_read [2];
+  int          grant_timer = 0;
+  logic [1:0]  grant_pipe = 2'b00;
+  logic        grant_slot [2];
+  int          grant_index [2];
+  int          max_delay = 40;
+
+  initial begin
+    slot_held[0] = 1'b0;
+    slot_held[1] = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      // park word two cycles after its grant
+      park_rd_valid = grant_pipe[1];
+      if (grant_pipe[1]) begin
+        for (int i = 0; i < 768; i++) begin
+          park_rd_data[i] = info_bit(slot_sequence[grant_slot[1]], 768 * grant_index[1] + i);
+        end
+        words_read[grant_slot[1]]++;
+      end
+      grant_pipe[1] = grant_pipe[0];
+      grant_slot[1] = grant_slot[0];
+      grant_index[1] = grant_index[0];
+      park_rd_grant = 1'b0;
+      if (park_rd_req && grant_timer == 0) begin
+        park_rd_grant = 1'b1;
+        grant_slot[0] = park_rd_slot;
+        grant_index[0] = int'(park_rd_index);
+        if (!slot_held[park_rd_slot] || !result_valid[park_rd_slot]) begin
+          fail("park read of a slot without a result");
+        end
+        grant_timer = $urandom_range(0, 3);
+      end else if (park_rd_req) begin
+        grant_timer--;
+      end
+      grant_pipe[0] = park_rd_grant;
+
+      for (int s = 0; s < 2; s++) begin
+        if (result_release[s]) begin
+          int words;
+          words = int'(profile_park_words(3'(profile_by_sequence[slot_sequence[s]])));
+          if (!result_valid[s]) begin
+            fail($sformatf("release of slot %0d without a result", s));
+          end
+          if (words_read[s] != words) begin
+            fail($sformatf("slot %0d released after %0d of %0d park words", s, words_read[s], words));
+          end
+          if (!status_presented.exists(slot_sequence[s])) begin
+            fail($sformatf("slot %0d released before its status word", s));
+          end
+          result_valid[s] = 1'b0;
+          slot_held[s] = 1'b0;
+        end else if (!slot_held[s] && waiting.size() != 0) begin
+          slot_held[s] = 1'b1;
+          slot_sequence[s] = waiting.pop_front();
+          slot_timer[s] = $urandom_range(1, max_delay);
+          words_read[s] = 0;
+        end else if (slot_held[s] && !result_valid[s]) begin
+          slot_timer[s]--;
+          if (slot_timer[s] == 0) begin
+            logic [31:0] w;
+            int sequence_number;
+            sequence_number = slot_sequence[s];
+            w = {$urandom} & 32'h0003_0fff;      // pass, pressure, iterations, row groups
+            w[31:24] = 8'(sequence_number);
+            w[23:20] = 4'($urandom_range(1, 10));
+            w[14:12] = 3'(profile_by_sequence[sequence_number]);
+            status_by_sequence[sequence_number] = w;
+            result_status[s] = w;
+            result_valid[s] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // STIMULUS
+  int ready_percent = 70;
+  int status_ready_percent = 60;
+
+  always @(negedge clk) begin
+    out_ready = $urandom_range(1, 100) <= ready_percent;
+    out_status_ready = $urandom_range(1, 100) <= status_ready_percent;
+  end
+
+  task automatic decoded(input int profile);
+    waiting.push_back(pushed);
+    push(DECODED, profile, 0);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int guard;
+    guard = 0;
+    while ((words_seen != pushed || decoded_order.size() != 0) && guard < limit) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (words_seen != pushed || decoded_order.size() != 0) begin
+      fail($sformatf("stuck: %0d of %0d status words, %0d codewords of data left", words_seen, pushed,
+                     decoded_order.size()));
+    end
+  endtask
+
+  initial begin
+    void'($urandom(5));
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    // MIXED ORDER, slots finishing in either order
+    decoded(7);
+    decoded(6);
+    push(DROPPED, 7, 3);
+    push(DROPPED, 7, 3);
+    push(DROPPED, 7, 3);
+    push(TRUNCATED, 7, 3);
+    decoded(0);
+    push(DROPPED, 2, 5);
+    push(DROPPED, 4, 5);
+    decoded(5);
+    decoded(7);
+    decoded(4);
+    push(TRUNCATED, 1, 8);
+    wait_idle(20000);
+
+    // RUNS: drops joining the run whose words are going out
+    for (int n = 0; n < 40; n++) begin
+      push(DROPPED, 3, 10);
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+    end
+    decoded(6);
+    for (int n = 0; n < 5; n++) begin
+      push(DROPPED, 3, 10);
+    end
+    wait_idle(20000);
+
+    // STATUS STALL: data runs ahead, the queue fills and status_room falls. Entries other
+    // than drops are pushed only while there is room, as the assembler does.
+    status_ready_percent = 0;
+    decoded(7);
+    decoded(7);
+    while (!out_status_valid) begin
+      @(negedge clk);
+    end
+    // the room seen in a push cycle already counts that push
+    forever begin
+      @(negedge clk);
+      if (!status_room) begin
+        break;
+      end
+      push(TRUNCATED, 6, 2);
+      #0.5;
+      if (room_during_push != status_room) begin
+        fail("status room in a push cycle does not count the push");
+      end
+    end
+    push(DROPPED, 6, 2);
+    // a full queue takes a drop of another profile into its last run
+    push(DROPPED, 1, 4);
+    status_by_sequence[pushed - 1] = plain_word(pushed - 1, DROPPED, 6, 2);
+    repeat (200) @(negedge clk);
+    if (decoded_order.size() != 0) begin
+      fail("data channel waited for the status channel");
+    end
+    status_ready_percent = 60;
+    wait_idle(20000);
+
+    // DATA STALL: status words still go out for results that are parked
+    ready_percent = 0;
+    push(DROPPED, 0, 1);
+    decoded(7);
+    decoded(7);
+    push(TRUNCATED, 0, 1);
+    repeat (300) @(negedge clk);
+    if (words_seen != pushed) begin
+      fail("status channel waited for the data channel");
+    end
+    ready_percent = 70;
+    wait_idle(20000);
+
+    repeat (4) @(negedge clk);
+    if (seen_codeword != expect_codeword || seen_failed != expect_failed || seen_dropped != expect_dropped
+        || seen_truncated != expect_truncated) begin
+      fail($sformatf("counter pulses %0d %0d %0d %0d, expected %0d %0d %0d %0d", seen_codeword, seen_failed,
+                     seen_dropped, seen_truncated, expect_codeword, expect_failed, expect_dropped,
+                     expect_truncated));
+    end
+    if (errors == 0) begin
+      $display("formatter: %0d status words and %0d data beats checked", words_seen, beats_seen);
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #400000;
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
