@@ -140,7 +140,10 @@ input buffer full                           the arriving codeword is dropped who
 ==========================================  ===============================================================
 
 The queue of status words holds a run of consecutive dropped codewords as one
-entry with a count, so a long framer stall never loses a status word.
+entry with a count, so a long framer stall never loses a status word. A drop
+that finds the queue full joins the run at its tail, and its status word
+then carries the run's profile and limit. DROPPED and TRUNCATED count when
+the status word is taken, as CODEWORDS and FAILED do.
 
 Resets
 ------

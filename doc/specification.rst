@@ -322,7 +322,11 @@ is ``llr_data[4k+3:4k]``, and k = 0 is the earliest. The profile is taken
 from ``llr_profile`` on the start beat, and the delimiter pattern,
 threshold, window and iteration limit from the registers at the same
 moment. A start beat while a burst is open ends the open burst before that
-beat. Beats outside a burst are ignored.
+beat. Beats outside a burst are ignored. A burst that ends, is closed by a new
+start, or is ended by an AXI reset while its delimiter is still being
+searched for counts as having no delimiter. A partial last payload beat is
+dropped by the front end, so a truncated codeword always has at least one
+whole beat.
 
 Delimiter search
 ~~~~~~~~~~~~~~~~
@@ -350,6 +354,20 @@ word. A shorter remainder is padding and is ignored.
 A codeword whose next word finds the input buffer full is dropped whole:
 its words already written are given back, the rest of its beats are
 ignored, and it gets a status word with the dropped flag.
+
+Input buffer writes
+~~~~~~~~~~~~~~~~~~~
+
+The assembler writes half words of 256 bits, one macro at a time. For each
+column it writes the even and odd halves into the low macro and then into
+the high macro, always on odd cycles. Only two 8-beat half buffers are held
+this way, not a whole column. A column's first write needs two free words.
+A codeword starts normally only while the status queue has two free
+entries; otherwise it is dropped at its start.
+
+A drop gives back the words of its codeword from the address where the
+codeword began, because a drop can come before the previous codeword's last
+write has finished.
 
 Loading
 ~~~~~~~
