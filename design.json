@@ -67,8 +67,10 @@
       "+test=hard_line_rate",
       "+test=resets",
       "+test=axi",
-      "+test=review"
-    ]
+      "+test=review",
+      "+test=pressure"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",

@@ -137,8 +137,8 @@ Findings
        edge count, set the decode time.
      - Only the check words that hold a present edge are accessed, and the
        check-port rule is in the scheduler's stalls and in the budget.
-     - model budget table; bench run ``profiles`` with profile 7 at line
-       rate
+     - model budget table; bench runs ``profiles`` and ``pressure``
+       (profile 7 at line rate, no stop)
    * - C1
      - major
      - With a per-group read order, a lane needs all 23 stored signs of a

@@ -92,6 +92,8 @@ Checks in every run
   exactly and send no data.
 * Valid and payload hold until taken on both output channels. BVALID and
   RVALID hold until taken, and BRESP and RRESP are OKAY.
+* No handshake output is unknown after reset, and no payload is unknown
+  while its valid is 1 (this matters in a four-state simulator).
 * While ``rst_n`` has been low for more than three edges, ``out_valid`` and
   ``out_status_valid`` are 0. While ``axi_rst_n`` has been low for more
   than three ``axi_clk`` edges, every AXI ready and valid output is 0. The
@@ -119,17 +121,18 @@ framing          delimiter ending on the window's last LLR and one LLR       NO_
                  and 15 LLRs, a long remainder, start beats inside open
                  bursts, beats outside bursts, LLRs of -8, idle cycles in
                  a burst, threshold 0 with a 20-beat window
-stall            50 codewords of profile 7 at line rate; the framer holds    at least 14 drops, one ordered status word per codeword,
-                 both channels until 4 drops, lets go for 1500 cycles,       DROPPED counter, data still sent while only
-                 holds until 14, then holds the status channel alone         ``out_status_ready`` is held
+stall            50 codewords of profile 7 at line rate; the framer holds    at least 14 drops in at least two runs, one ordered status
+                 both channels for the first 20 codewords, lets go for 1500  word per codeword, DROPPED equal to the dropped status words
+                 cycles, holds again up to codeword 40, then holds the       taken (also while both channels are held), data still sent
+                 status channel alone for 2000 cycles                        while only ``out_status_ready`` is held
 limits           limit 1 on a clean channel (profiles 0 and 4), a late last  each status word exact; DECODE_CFG reads back what was
                  correction at its limit and one iteration short, a          written
                  non-converging codeword at written limits 10, 3, 0, 15, 11
 hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, the non-converging codeword pressure-stopped and
                  never converging, limit 10                                  replayed bit-exact, every other codeword bit-exact
 resets           ``rst_n`` alone in mid-burst with a codeword in decode,     see Resets below
-                 then twice more; ``axi_rst_n`` alone in mid-burst with
-                 codewords queued, then again while idle
+                 then again; ``axi_rst_n`` alone in mid-burst with
+                 codewords queued, then again in a delimiter search
 axi              reset values, write to read-only and unlisted addresses,    each register read exact; bursts decode as the captured
                  strobes, AW before W and W before AW, a second write        settings say
                  before B, read and write of one register together,
@@ -162,9 +165,11 @@ is sampled high (edge k) is known.
   codewords must still fail at 72 row groups with limit 3, the open
   codeword must be truncated, and the rest of the burst (two more whole
   codewords) must produce nothing.
-* ``axi_rst_n`` is pulsed again while idle with a write of DECODE_CFG (limit
-  5) held valid, which must be taken at edge k + 3. The next burst's
-  non-converging codeword must stop at 120 row groups.
+* ``axi_rst_n`` is pulsed again while a burst's delimiter is still being
+  searched for, with a write of DECODE_CFG (limit 5) held valid, which must
+  be taken at edge k + 3. That burst counts as having no delimiter and
+  produces nothing. The next burst's non-converging codeword must stop at
+  120 row groups.
 
 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -182,9 +187,9 @@ R4     review           two full-length codewords with weak wrong-sign LLRs on p
                         columns 58 to 61, which sit on edges 21 and 22 of the weight-23 block
                         rows; the model's records have about 1,500 lanes with the minimum
                         alone on edge 16 or above; bit-exact
-R5     limits           limit 1 on a clean channel passes; a codeword that first becomes
-                        a codeword 8 row groups or less before its limit passes, and fails
-                        one iteration earlier
+R5     limits           limit 1 on a clean channel passes; a codeword whose hard decisions
+                        are still wrong 8 row groups before its limit passes through the
+                        parity pass, and fails at a limit one lower
 R6     every run        the memory wrappers' one-access assertions
 R7     every run        wrapper assertions, and bit-exact output of decodes that cross every
                         block-row step, 23 to 22 edges included
@@ -197,14 +202,77 @@ S1     workload         any pressure stop fails the run
 S2     pressure         one waiting codeword stops exactly one of two stuck slots
 S3     resets           queued codewords keep limit 3 after ``axi_rst_n``; LLR input is
                         discarded until the next burst start
-S4     stall            two runs of drops, 14 or more, with one status word each in order
+S4     stall            runs of drops, 14 or more in at least two runs, with one status word
+                        each in order
 S5     pressure         profile 7 back to back at line rate with no pressure stop or drop
 =====  ===============  ===================================================================
 
 Results
 ~~~~~~~
 
-To be filled from the first runs on the RTL.
+Every run passes on the current RTL, built by Verilator 5.046 with the
+memory macros' simulation models. The ten runs take 9.2 seconds together.
+Bits are the data bits compared with the model.
+
+===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
+run              cycles  seconds  status  codewords  bits     dropped  pressure  truncated  result
+                                  words   bit-exact                    stops
+===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
+workload         28691   1.27     15      15         167808   0        0         0          pass
+profiles         48199   2.06     30      30         177280   0        0         0          pass
+framing          12493   0.52     18      15         21504    0        0         3          pass
+stall            24997   0.97     50      26         26624    24       0         0          pass
+limits           22507   0.88     9       9          33152    0        0         0          pass
+hard_line_rate   21919   1.01     9       9          131328   0        1         0          pass
+resets           16033   0.62     9       8          16384    0        0         1          pass
+axi              7153    0.30     7       7          9216     0        0         0          pass
+review           16947   0.68     7       7          67200    0        0         0          pass
+pressure         14209   0.63     21      21         25600    0        1         0          pass
+===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
+
+The workload prints ``FIGURE cycles_per_codeword 1563``: 37,631 slot-cycles
+for 208,128 received codeword bits. The specification's budget for the same
+round, from the model's schedule over 200 codewords a profile, is 1462. Our
+round's codewords average 55.2 row groups against the budget's 54, which
+accounts for about 30 of the 101 cycles between the two.
+
+The profiles run gives, per profile, half the OCCUPANCY increase over the
+burst divided by its codewords, beside the time one codeword takes to
+arrive at line rate.
+
+=======  =========  ================  ==================
+profile  codewords  decode cycles     arrival cycles
+=======  =========  ================  ==================
+0        2          1519              2049
+1        2          1429              1867
+2        2          1309              1685
+3        3          1056              1503
+4        3          771               1184
+5        4          595               926
+6        6          417               683
+7        8          307               441
+=======  =========  ================  ==================
+
+The non-converging codeword of ``hard_line_rate`` was pressure-stopped after
+160 of its 240 row groups, and the older stuck codeword of ``pressure``
+after 112. Both outputs equal the model's after those row groups.
+
+Seen while running:
+
+* The codeword truncated by ``axi_rst_n`` reports the limit of its burst
+  (3), not the reset value.
+* In a four-state simulation, and in Verilator with random initial values,
+  the memory wrappers' one-access assertions fire in the first three cycles
+  of the initial reset, while the bank enables are still unknown. Each run
+  still ends with ``BENCH PASS``, but the simulator's exit status is 1. With
+  the RTL's assertions compiled out, all ten runs pass from three random
+  initial states.
+
+We checked that the testbench fails on bad input: a single flipped bit in
+one expected data beat fails the workload at that beat, a fill mark of 16
+words written at the start of the workload gives two pressure stops and
+fails it (the replayed outputs of both stops still match), and moving
+either core-reset release of the resets run by one cycle fails that run.
 
 Interpretations and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,6 +283,8 @@ Interpretations and gaps
 * The status word of a codeword truncated by ``axi_rst_n`` may carry the
   limit of its burst or the reset limit (10). The specification says that
   the burst's settings are gone but not what the field shows.
+* PRESSURE and NO_DELIMITER are checked only once every status word has
+  been sent, since the specification does not say when they count.
 * Sequence numbers are taken to restart at 0 after ``rst_n``, since the
   core reset clears the queues and counters.
 * A pressure stop is accepted up to the model's natural row-group count.
@@ -222,9 +292,22 @@ Interpretations and gaps
   on the decoder's timing, so those runs allow a stop on any codeword and
   replay its output; ``workload``, ``profiles`` and ``pressure`` do not.
 * The dropped codewords in ``stall`` also depend on timing, so any codeword
-  there may be dropped; the run requires at least 14.
+  there may be dropped; the run requires at least 14 in at least two runs.
 * The testbench does not see whether a pressure stop happened on the
   older or the younger slot other than through the status words.
+
+Running it
+~~~~~~~~~~
+
+The testbench needs the simulation models of the two SRAM macros and of the
+clock-gate cell beside the files of ``design.json``. For example::
+
+    verilator --binary --timing -Wno-fatal --top-module pilotfish_ldpc_tb \
+        tb/pilotfish_tb_pkg.sv tb/pilotfish_ldpc_tb.sv RTL_FILES MODELS \
+        --Mdir build/tb/obj -o sim
+    build/tb/obj/sim +test=workload +period_ns=0.678
+
+``+cases=DIR`` reads the vector files from another folder.
 
 Vectors
 ~~~~~~~
