@@ -115,7 +115,7 @@ Findings
      - A stop needs both slots in decode and neither stopping, in its
        parity pass, parking or loading. The rule is armed again only after
        the next load.
-     - bench run ``hard_line_rate`` (one stop for one waiting codeword)
+     - bench run ``pressure`` (one stop for one waiting codeword)
    * - S3
      - major
      - An AXI reset alone in mid-traffic changed the settings of a burst in
