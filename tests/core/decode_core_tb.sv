@@ -1,0 +1,324 @@
+// Decode-core testbench: codewords through the load port, parked results against the model.
+module decode_core_tb;
+  import pilotfish_pkg::*;
+
+  localparam int WORD_BITS = 768;
+  localparam int APP_WORDS = 138;
+  localparam int PARK_WORDS = 19;
+  localparam int CRC_WORDS = 10;
+  localparam int BLOCK = 1 + APP_WORDS + PARK_WORDS + CRC_WORDS;
+  localparam int CASES = 6;
+  localparam int TIMEOUT = 200000;
+
+  // case blocks of the vector file
+  localparam int CONVERGING_A = 0;
+  localparam int CONVERGING_B = 1;
+  localparam int CLEAN_LIMIT_1 = 2;
+  localparam int FAILING_LIMIT_2 = 3;
+  localparam int PRESSURE = 4;
+  localparam int CONVERGING_C = 5;
+
+  logic                clk = 1'b0;
+  logic                rst = 1'b1;
+  logic                phase;
+  logic [1:0]          slot_free;
+  logic                load_start = 1'b0;
+  logic                load_slot = 1'b0;
+  logic [2:0]          load_profile = '0;
+  logic [3:0]          load_limit = '0;
+  logic [7:0]          load_sequence = '0;
+  logic                load_wr_en = 1'b0;
+  logic [7:0]          load_wr_addr = '0;
+  logic [WORD_BITS-1:0] load_wr_data = '0;
+  logic                load_done = 1'b0;
+  logic                cw_waiting = 1'b0;
+  logic [8:0]          ib_fill = '0;
+  logic [1:0]          result_valid;
+  logic [31:0]         result_status0;
+  logic [31:0]         result_status1;
+  logic                park_rd_req = 1'b0;
+  logic                park_rd_slot = 1'b0;
+  logic [4:0]          park_rd_index = '0;
+  logic                park_rd_grant;
+  logic                park_rd_valid;
+  logic [WORD_BITS-1:0] park_rd_data;
+  logic [1:0]          result_release = '0;
+  logic [1:0]          slot_busy;
+  logic                pressure_stop_pulse;
+
+  decode_core dut (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (1'b0),
+    .phase               (phase),
+    .fill_mark           (8'd200),
+    .slot_free           (slot_free),
+    .load_start          (load_start),
+    .load_slot           (load_slot),
+    .load_profile        (load_profile),
+    .load_limit          (load_limit),
+    .load_sequence       (load_sequence),
+    .load_wr_en          (load_wr_en),
+    .load_wr_addr        (load_wr_addr),
+    .load_wr_data        (load_wr_data),
+    .load_done           (load_done),
+    .cw_waiting          (cw_waiting),
+    .ib_fill             (ib_fill),
+    .result_valid        (result_valid),
+    .result_status0      (result_status0),
+    .result_status1      (result_status1),
+    .park_rd_req         (park_rd_req),
+    .park_rd_slot        (park_rd_slot),
+    .park_rd_index       (park_rd_index),
+    .park_rd_grant       (park_rd_grant),
+    .park_rd_valid       (park_rd_valid),
+    .park_rd_data        (park_rd_data),
+    .result_release      (result_release),
+    .slot_busy           (slot_busy),
+    .pressure_stop_pulse (pressure_stop_pulse)
+  );
+
+  always #1 clk = !clk;
+
+  // VECTORS
+  logic [WORD_BITS-1:0] vectors [CASES * BLOCK];
+  string                path;
+  string                test;
+  int                   errors = 0;
+  int                   cycles = 0;
+  int                   pressure_stops = 0;
+
+  always @(posedge clk) begin
+    cycles <= cycles + 1;
+    if (pressure_stop_pulse) begin
+      pressure_stops <= pressure_stops + 1;
+    end
+    if (cycles > TIMEOUT) begin
+      $display("BENCH FAIL watchdog at cycle %0d", cycles);
+      $finish;
+    end
+  end
+
+  function automatic logic [WORD_BITS-1:0] header(input int index);
+    return vectors[index * BLOCK];
+  endfunction
+
+  function automatic logic [31:0] expected_status(input int index);
+    logic [WORD_BITS-1:0] word;
+    word = header(index);
+    return word[63:32];
+  endfunction
+
+  function automatic logic [31:0] crc_after(input int index, input int groups);
+    logic [WORD_BITS-1:0] word;
+    word = vectors[index * BLOCK + 1 + APP_WORDS + PARK_WORDS + (groups - 1) / 24];
+    return word[32 * ((groups - 1) % 24) +: 32];
+  endfunction
+
+  // LOAD PORT
+  // Words go out on the slot's write parity (slot A odd), as the loader drives them.
+  task automatic load(input int index, input logic slot);
+    logic [WORD_BITS-1:0] word;
+    int                   columns;
+    word = header(index);
+    columns = int'(profile_columns(word[2:0]));
+    while (!slot_free[slot]) begin
+      @(negedge clk);
+    end
+    load_start = 1'b1;
+    load_slot = slot;
+    load_profile = word[2:0];
+    load_limit = word[7:4];
+    load_sequence = word[15:8];
+    @(negedge clk);
+    load_start = 1'b0;
+    for (int a = 0; a < APP_WORDS; a++) begin
+      if (a < 2 * columns || a >= PARITY_WORD) begin
+        while (phase != !slot) begin
+          @(negedge clk);
+        end
+        load_wr_en = 1'b1;
+        load_wr_addr = 8'(a);
+        load_wr_data = vectors[index * BLOCK + 1 + a];
+        @(negedge clk);
+        load_wr_en = 1'b0;
+      end
+    end
+    load_done = 1'b1;
+    @(negedge clk);
+    load_done = 1'b0;
+  endtask
+
+  // RESULT PORT
+  task automatic wait_result(input logic slot);
+    while (!result_valid[slot]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic read_park(input logic slot, input int words, output logic [WORD_BITS-1:0] park [PARK_WORDS]);
+    for (int p = 0; p < words; p++) begin
+      park_rd_req = 1'b1;
+      park_rd_slot = slot;
+      park_rd_index = 5'(p);
+      @(negedge clk);
+      while (!park_rd_grant) begin
+        @(negedge clk);
+      end
+      park_rd_req = 1'b0;
+      repeat (2) @(negedge clk);
+      if (!park_rd_valid) begin
+        $display("ERROR park word %0d of slot %0d not valid two cycles after its grant", p, slot);
+        errors++;
+      end
+      park[p] = park_rd_data;
+    end
+  endtask
+
+  task automatic release_slot(input logic slot);
+    result_release[slot] = 1'b1;
+    @(negedge clk);
+    result_release[slot] = 1'b0;
+  endtask
+
+  function automatic logic [31:0] crc32(input logic [WORD_BITS-1:0] park [PARK_WORDS], input int bytes);
+    logic [31:0] crc;
+    logic [7:0]  data;
+    crc = 32'hFFFFFFFF;
+    for (int k = 0; k < bytes; k++) begin
+      data = park[k / 96][8 * (k % 96) +: 8];
+      crc = crc ^ {24'd0, data};
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // Status and every park word against the model.
+  task automatic check_result(input int index, input logic slot);
+    logic [WORD_BITS-1:0] park [PARK_WORDS];
+    logic [31:0]          status;
+    int                   words;
+    wait_result(slot);
+    status = slot ? result_status1 : result_status0;
+    words = int'(profile_park_words(header(index)[2:0]));
+    read_park(slot, words, park);
+    if (status !== expected_status(index)) begin
+      $display("ERROR case %0d: status %08h, model %08h", index, status, expected_status(index));
+      errors++;
+    end
+    for (int p = 0; p < words; p++) begin
+      if (park[p] !== vectors[index * BLOCK + 1 + APP_WORDS + p]) begin
+        $display("ERROR case %0d: park word %0d differs from the model: %h", index, p, park[p]);
+        errors++;
+      end
+    end
+    $display("case %0d slot %0d: status %08h, %0d park words checked at cycle %0d", index, slot, status, words, cycles);
+    release_slot(slot);
+  endtask
+
+  // A pressure-stopped codeword against the model cut at the same row group.
+  task automatic check_pressure(input int index, input logic slot);
+    logic [WORD_BITS-1:0] park [PARK_WORDS];
+    logic [31:0]          status;
+    logic [31:0]          model;
+    int                   groups;
+    int                   bytes;
+    wait_result(slot);
+    status = slot ? result_status1 : result_status0;
+    model = expected_status(index);
+    groups = int'(status[7:0]);
+    bytes = int'(profile_info_bits(header(index)[2:0])) / 8;
+    read_park(slot, int'(profile_park_words(header(index)[2:0])), park);
+    if (groups == 0 || status[17:16] != 2'b10 || status[11:8] != 4'((groups + 23) / 24) || status[31:20] != model[31:20] || status[15:12] != model[15:12]) begin
+      $display("ERROR case %0d: pressure status %08h after %0d row groups", index, status, groups);
+      errors++;
+    end else if (crc32(park, bytes) !== crc_after(index, groups)) begin
+      $display("ERROR case %0d: output CRC %08h after %0d row groups, model %08h", index, crc32(park, bytes), groups, crc_after(index, groups));
+      errors++;
+    end
+    $display("case %0d slot %0d: pressure stop after %0d row groups, status %08h", index, slot, groups, status);
+    release_slot(slot);
+  endtask
+
+  // TESTS
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "build/core/vectors.hex";
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "pair";
+    end
+    $readmemh(path, vectors);
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+
+    case (test)
+      // two full-length codewords side by side, read out while the other decodes
+      "pair": begin
+        load(CONVERGING_A, 1'b0);
+        load(CONVERGING_B, 1'b1);
+        check_result(CONVERGING_A, 1'b0);
+        check_result(CONVERGING_B, 1'b1);
+      end
+
+      // parity passes at limits 1 and 2; slot A decodes its next codeword while its
+      // first result is unsent, and parks it only after the release
+      "limits": begin
+        load(CLEAN_LIMIT_1, 1'b0);
+        load(FAILING_LIMIT_2, 1'b1);
+        wait_result(1'b0);
+        load(CONVERGING_C, 1'b0);
+        repeat (3000) @(negedge clk);
+        if (!slot_busy[0] || result_status0 !== expected_status(CLEAN_LIMIT_1)) begin
+          $display("ERROR slot A did not wait with its first result parked");
+          errors++;
+        end
+        check_result(CLEAN_LIMIT_1, 1'b0);
+        check_result(FAILING_LIMIT_2, 1'b1);
+        check_result(CONVERGING_C, 1'b0);
+      end
+
+      // a codeword waits with the buffer above its mark: the older slot stops
+      "pressure": begin
+        load(PRESSURE, 1'b0);
+        load(CONVERGING_B, 1'b1);
+        repeat (800) @(negedge clk);
+        cw_waiting = 1'b1;
+        ib_fill = 9'd250;
+        repeat (20) @(negedge clk);
+        cw_waiting = 1'b0;
+        ib_fill = 9'd0;
+        fork
+          check_pressure(PRESSURE, 1'b0);
+          begin
+            wait_result(1'b1);
+            @(negedge clk);
+          end
+        join
+        check_result(CONVERGING_B, 1'b1);
+        if (pressure_stops != 1) begin
+          $display("ERROR %0d pressure stops, expected one", pressure_stops);
+          errors++;
+        end
+      end
+
+      default: begin
+        $display("ERROR unknown test %s", test);
+        errors++;
+      end
+    endcase
+
+    repeat (20) @(negedge clk);
+    $display("FIGURE cycles %0d", cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
