@@ -1,0 +1,70 @@
+# CLOCKS
+create_clock -name clk -period 678 [get_ports clk]
+
+# axi_clk is clk divided by two in the chip, with rising edges aligned, so both clocks
+# start at 0 and every path between them is timed as a synchronous path.
+create_clock -name axi_clk -period 1356 -waveform {0 678} [get_ports axi_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode holds the scan enable low, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test mode low, so reset synchronisers and clock gates work as in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have one typical view for every corner, so they get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set axi_reference [at_mean_arrival axi_clk]
+
+# llr input from the receiver DSP
+set llr_inputs [get_ports {llr_valid llr_data[*] llr_burst_start llr_burst_end llr_profile[*]}]
+set_input_delay {*}$core_reference -max 270 $llr_inputs
+set_input_delay {*}$core_reference -min 0 $llr_inputs
+
+# framer output
+set framer_inputs [get_ports {out_ready out_status_ready}]
+set framer_outputs [get_ports {out_valid out_data[*] out_last out_status_valid out_status[*]}]
+set_input_delay {*}$core_reference -max 340 $framer_inputs
+set_input_delay {*}$core_reference -min 0 $framer_inputs
+set_output_delay {*}$core_reference -max 340 $framer_outputs
+set_output_delay {*}$core_reference -min 0 $framer_outputs
+
+# AXI4-Lite on axi_clk
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+                           s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+                            s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$axi_reference -max 745 $axi_inputs
+set_input_delay {*}$axi_reference -min 0 $axi_inputs
+set_output_delay {*}$axi_reference -max 745 $axi_outputs
+set_output_delay {*}$axi_reference -min 0 $axi_outputs
+
+# scan ports, read by the chip's test logic on clk
+set_input_delay {*}$core_reference -max 200 [get_ports scan_in[*]]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_reference -max 200 [get_ports scan_out[*]]
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out[*]]
+
+# RESETS
+# rst_n and axi_rst_n are asynchronous and enter through two-stage synchronisers,
+# so they keep a bound of one core period to the first stage and no hold check.
+set_max_delay -ignore_clock_latency 678 -from [get_ports {rst_n axi_rst_n}]
+# Asynchronous reset inputs have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,151 @@
+Floorplan
+=========
+
+The block is one flat level: a rectangle with the SRAM macros in a north and a
+south row, and a middle band between them that holds the rotator and the node
+lanes. Every macro has its pins on one vertical edge (M4), so the macros stand
+in facing pairs with a pin channel between them. No macro is turned by 90
+degrees. The layout scripts place every macro by query, from its master and
+the pattern of its instance name, and derive all positions from the sizes
+below.
+
+Outline
+-------
+
+The outline holds the macros and the cells of the first synthesis at the
+specification's starting utilization of 56%. The table gives the synthesis of
+RTL ce31282, whose cells the outline holds at 55.7%.
+
+==================================================  ===============
+quantity                                            value
+==================================================  ===============
+12 x fakeram7_256x256 (33.25 x 84.0 um)             33,516 um2
+6 x fakeram7_64x256 (33.25 x 46.8 um)               9,337 um2
+cells of the synthesis (100,703 cells, LEF area)    16,924 um2
+cells and macros                                    59,777 um2
+core at 56%                                         106,745 um2
+width (6,296 sites of 0.054 um)                     339.984 um
+height (1,169 rows of 0.27 um)                      315.63 um
+aspect                                              1.08
+utilization at the floorplan                        55.7%
+==================================================  ===============
+
+The width is set by the north row, which needs 6 x 33.25 um of macros, three
+channels of at least 35 um and two gaps of twice the halo between the lane
+groups, so at least 312.5 um. We take 340 um, which leaves 44.2 um a channel,
+and the height follows from the area. The die is the core: macros stand flush
+with its edges, so that no row narrower than a tap's reach is left beside
+them.
+
+Rows and macros
+---------------
+
+.. code-block:: text
+
+   north  VC A0 | ch | VC B0    VC A1 | ch | VC B1    VC A2 | ch | VC B2
+          APP A0| ch | APP B0   APP A1| ch | APP B1   APP A2| ch | APP B2
+   band   rotator and A/B read select, then lanes 0 ... 127 along x
+   south  IB 0 | ch | IB 1   CK A0 | ch | CK B0      CK A1 | ch | CK B1   output, AXI
+
+- North row, two tiers. Lane group k (lanes 43k and on, the bits of macro k)
+  has APP A_k (MY, pins east) and APP B_k (R0, pins west) next to the band,
+  and VC A_k and VC B_k above them in the same orientations. The outer macros
+  are flush with the west and east edges, and the groups are 4 um apart, back
+  to back.
+- South row. The input buffer pair (R180, MX) is flush with the west edge by
+  the LLR pins. Check memory pair k (lanes 64k to 64k + 63) stands as near
+  the middle of its lanes as the pair before it allows, which puts pair 0 right
+  after the input buffer and pair 1 under the middle of lanes 64 to 127. The
+  east end, about 38 um wide, is left to the output formatter and the AXI
+  registers.
+- Band. The band between the rows is 92.8 um high. It holds the rotator next
+  to the north row and the lanes below it.
+
+Channels
+--------
+
+A north channel carries the two read buses and the shared write bus of both
+the APP and the VC pair, about 1,580 signals with addresses and controls. The
+vertical layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64.2 in
+all. We count on 70% of them, since the power stacks, pin access and the
+router's derating take the rest, so a channel needs 1,580 / (64.2 x 0.7) =
+35 um. The outline gives 44.2 um.
+
+A south channel carries four 256-bit buses (the input buffer: two reads and
+two writes) and about 20 controls: 1,044 / 45 = 23 um, rounded up to 24 um for
+every south pair.
+
+Keep-outs and taps
+------------------
+
+- Rows are cut 2 um from every macro, so no cell lies within 2 um of one.
+- Row pieces under 14 um beside a macro are dropped, because they would get
+  no tap.
+- Taps stand every 25 um along each row, inside the kit's 30 um reach.
+
+Pins
+----
+
+=====================================================  ======  ======  =====================
+ports                                                  edge    layer   place
+=====================================================  ======  ======  =====================
+``llr_*``                                              west    M4      within the band
+``out_*``                                              east    M4      within the band
+``s_axi_*``                                            south   M5      east of the check pairs
+``clk``, ``axi_clk``                                   north   M5      middle, within 1 um
+``rst_n``, ``axi_rst_n``, ``scan_*``                   north   M5      middle channel
+=====================================================  ======  ======  =====================
+
+Signals route on M2 to M7 and clocks on M4 to M7.
+
+Power grid
+----------
+
+===========  =================================================================
+layer        use
+===========  =================================================================
+M1, M2       rails along the rows, 18 nm
+M8           straps 0.4 um wide, every 2.7 um per net, on a rail of their net
+M9           straps 1.6 um wide, every 10.8 um per net; the block's supply pins
+===========  =================================================================
+
+- The rails join the M9 straps through single-cut stacks, which leave most of
+  the M3 to M7 tracks to signals.
+- An M8 strap lies on a rail of its own net (VSS rails on even multiples of
+  the row height, VDD on odd ones), so the other net's stacks pass 0.27 um
+  away from it.
+- The macros' M4 supply stripes join the M9 straps that pass over them through
+  stacks of at most two cuts.
+- M8 to M9 vias stand at a cut pitch of 0.114 um, which the deck's V8 spacing
+  needs.
+
+The static IR drop has not been analysed yet.
+
+Scan chains
+-----------
+
+- Every flop becomes a scan flop of its size and edge after the floorplan.
+  The scan flops have QN only, so each chain inverts at every stage.
+- After global placement, the flops of each clock domain are cut into upright
+  stripes of equal count, walked from the north edge down and back up. The
+  domains follow each other, largest first, and the walk is cut into 16
+  chains of equal length, which start and end near the scan pins in the middle
+  of the north edge.
+- Where a chain passes from one domain to the next, a lockup latch (DLLx1)
+  clocked by the launching domain carries the data half a cycle late.
+- No chain ends on a reset synchroniser's first stage.
+- The order of every chain is written to ``reports/scan_chains.txt`` in the
+  build folder.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow's settings to
+these rules: starting utilization within 2 points of 56% and at most 70%
+after repair, no cell within 2 um of a macro, pin edges and the clock pins at
+the middle of the north edge, upright macros in facing pairs, straps on M8 and
+M9 only, and 16 balanced chains with lockups at every change of domain.
+``scripts/check_congestion.py`` reads the router's gcell map from a trial
+global route of the placed design and fails where a layer is used above 90% in
+the rotator's region. ``scripts/check_slvt.py`` fails where SLVT cells pass
+28% of the cells.

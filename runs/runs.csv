@@ -1,0 +1,10 @@
+run,rtl,cells,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,record
+r01,before ce31282,,,synthesis failed,,,,,,,,r01_clock_gate_flavour.rst
+r02,before ce31282 (clock gate renamed to LVT),120086,328.212 x 328.32,placed,-51.1,-17596.1,-11.6,not run,not run,,13.7,r02_repair_pricing.rst
+r03,before ce31282 (clock gate renamed to LVT),120086,328.212 x 328.32,placed,4.2,0.0,-6.2,not run,not run,,27.3,r02_repair_pricing.rst
+r04,before ce31282 (clock gate renamed to LVT),120086,328.212 x 328.32,placed,1.0,0.0,-0.1,not run,not run,,19.8,r02_repair_pricing.rst
+r05,before ce31282,105342,339.984 x 311.58,placed,-3.6,-5.8,-3.1,not run,not run,,23.7,r05_outline.rst
+r06,before ce31282,102374,339.984 x 315.63,placed,4.1,0.0,-0.1,not run,not run,,23.8,r05_outline.rst
+r07,before ce31282,99950,339.984 x 315.63,placed,0.8,0.0,-15.1,not run,not run,,15.4,r05_outline.rst
+r08,ce31282,100703,339.984 x 315.63,placed,14.9,0.0,-14.7,0,not run,63512,16.1,r05_outline.rst
+r09,ce31282,100703,339.984 x 315.63,placed,16.4,0.0,-14.7,0,not run,63514,16.3,r05_outline.rst
