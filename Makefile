@@ -102,22 +102,28 @@ check-congestion: $(BUILD)/reports/congestion.rpt
 picture: $(BUILD)/placed.png
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	convert $(BUILD)/placed_full.png -resize 640x640 -colors 32 $@
 
 test-checks:
 	python3 -m pytest -q tests/test_layout_checks.py
 
 # CONTINUOUS INTEGRATION
-# The flow runs as far as it is written, which is placement for now.
+# The flow runs as far as it is written, which is placement for now. Each sign-off run
+# gets its own folder, since a run empties the folder it writes.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = $(BUILD)/signoff
 
 ci:
 	python3 -m pytest -q tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 	$(MAKE) place
-	$(MAKE) -k checks
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	$(MAKE) checks
+	python3 scripts/check_slack.py $(BUILD)/reports/placed.timing.json signoff/pending
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
+	$(MAKE) equivalence
+	@echo "ci: 7 passed, 0 failed"
 
 # LATER STAGES
 cts route final gds views signoff:
