@@ -34,14 +34,14 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's port registers.
 
-=============  ==========  ======================  ==============
-interface      clock       budget inside block     edge
-=============  ==========  ======================  ==============
-``llr_*``      ``clk``     input 270 ps            west
-``out_*``      ``clk``     input and output 340 ps east
-``s_axi_*``    axi_clk     input and output 745 ps south
-``scan_*``     both        static in function      north
-=============  ==========  ======================  ==============
+=============  ==========  ========================  ==============
+interface      clock       budget inside the block   edge
+=============  ==========  ========================  ==============
+``llr_*``      ``clk``     input 270 ps              west
+``out_*``      ``clk``     input and output 340 ps   east
+``s_axi_*``    axi_clk     input and output 745 ps   south
+``scan_*``     both        static in function        north
+=============  ==========  ========================  ==============
 
 Inputs are driven by a BUFx2 and outputs see 10 fF in the block's
 constraints. The pin order on each edge is fixed with the outline at RTL
