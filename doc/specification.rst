@@ -165,9 +165,14 @@ saves about 6,000 flip-flops over the lanes.
 
 A row group's write phase must not overlap the previous one's. When a group
 has fewer edges than the one before it, its reads are held back by the
-difference. A row group also takes at least as many read slots as half its
-check-bank accesses (the check-port rule), since a slot's check bank takes
-one access a cycle and a row group has two cycles a read slot.
+difference. A slot's check bank takes one access a cycle, so a short row
+group can make more record accesses than it has cycles (the check-port
+rule). An APP read is therefore held until the record words and the sign
+word that its edge needs have been fetched, and a row group takes at least
+three read slots, so that its record is written before the next group's
+finalize replaces the lane registers. Word 8 is read twice from the second
+iteration on: early for idx bit 4, and again for the signs of edges 20 to
+22.
 
 Column skipping
 ~~~~~~~~~~~~~~~
@@ -218,7 +223,9 @@ boundary in the same way as an early stop. Its status gives the row groups
 run and the pressure-stop flag, and its pass flag is 0. The condition is
 evaluated again only after the next load has finished, so one waiting
 codeword stops one decode. When an early stop and a pressure stop fall on
-the same row-group boundary, the early stop wins.
+the same row-group boundary, the early stop wins. A slot that is reading
+the last row group of its limit counts as stopping already, so a pressure
+stop never lands on the limit boundary.
 
 Parking and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,6 +237,9 @@ own APP bank (19 words of 768 bits, bits 768 p to 768 p + 767 of the
 information in word p). Bits at and above K are 0. The slot is then free to
 load its next codeword, while the output sends the parked words. A slot
 that finishes while its park area still holds an unsent codeword waits.
+One slot parks at a time, slot A first when both are ready, because the
+even half of a column waits in one 128-bit register until its odd half is
+read.
 
 Results leave in arrival order. Every codeword that is started gets a
 sequence number, including those later dropped or truncated.
