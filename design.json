@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pilotfish_ldpc.func.sdc",
-      "constraints/pilotfish_ldpc.shift.sdc"
+      "constraints/pilotfish_ldpc.func.sdc"
     ]
   },
   "goal": {
