@@ -534,3 +534,63 @@ the round takes 17,614 block cycles, which is 1462 cycles per 17280 bits
 against the specification's 2048. A codeword that reaches the limit adds its
 parity pass, about 1030 slot cycles at full length, and none did at the
 operating point.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload is what the block must sustain on one PON port: back-to-back
+bursts at the 12.44 Gb/s line rate, which is 8.434 LLRs a core cycle
+delivered in beats of 16. Each burst starts after a guard time of 64 LLR
+times, and holds a preamble of 256 to 271 alternating LLRs (the length
+varies, so that the delimiter ends at every LLR position of a beat), the
+64-LLR delimiter, its codewords, and padding to a whole beat. The profile
+mix is the round above, at the channel operating point and limit 10.
+
+The testbench runs one round and measures the figure from the OCCUPANCY
+register (slot cycles, halved, scaled to 17280 bits over the bits of the
+decoded codewords). It fails on any dropped input and on any pressure stop,
+because a pressure-stopped codeword was cut before it converged. The RTL
+gives 1563 cycles per 17280 bits against the model's 1462: the RTL's
+check-port rule and the parking order cost about 7% over the model's
+schedule, and the goal of 2048 is met.
+
+Size
+----
+
+LANES is 128, the planned value. A row group must tile a circulant, so the
+legal values are 64 and 128. The first full synthesis gave 99,950 cells at
+128 lanes (32,350 of them registers), inside the estimate of 80,000 to
+100,000 cells for 128 lanes. At 64 lanes the lane-proportional part (lanes,
+rotator and write path, about 72,000 cells) halves, so about 64,000 cells
+are expected, but the throughput halves too, to about 3,000 cycles per
+codeword, and misses the specification's 2048. We keep 128 and record the
+count. The 64-lane memory map (276 words of 384 bits) is not specified,
+because 64 lanes are not used.
+
+Floorplan and clocking
+----------------------
+
+The outline and the macro rows are derived in the floorplan notes
+("Floorplan", sections Outline, Rows and macros, and Channels). In short:
+the outline comes from the first synthesis at 56% utilization, 339.98 x
+315.63 um (aspect 1.08). The north row holds the three lane-group blocks of
+APP and VC macros in facing pairs with 44.2 um pin channels (35 um needed
+for about 1,580 signals). The band of 92.8 um holds the rotator next to the
+north row and the lanes below it. The south row holds the input buffer pair
+by the LLR pins and the two check-memory pairs under their lanes.
+
+Both clocks enter at the middle of the north edge. Clock gates sit per
+slot and per register group, with the test enable on ``scan_en``. The core
+insertion delay is held to 380 ps at the slow corner, so the tree is built
+with a trunk toward the band and buffers of the main flavour (LVT).
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails along the rows, M8 straps of 0.4 um
+every 2.7 um per net and M9 straps of 1.6 um every 10.8 um per net, with
+stacked vias down to the rails and macro grids joining the macros' M4
+supply stripes (floorplan notes, section Power grid). Signals stay on M2 to
+M7. The static drop is held to 2% a rail at the workload's power, with the
+macros counted at 5 mW (256 x 256) and 2.5 mW (64 x 256), and the chip's
+bumps over the block as feed points.
