@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=axi",
       "+test=review",
-      "+test=pressure"
+      "+test=pressure",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -43,6 +43,11 @@ padding to a whole beat. Cycles without a beat carry random data, flags and
 profile with ``llr_valid`` at 0, and ``llr_profile`` is random on every beat
 but the start beat.
 
+Two places go faster than the line rate, since the interface allows a beat
+in every cycle. In the framing run a burst starts in the cycle after the end
+beat of the one before and sends its first five beats on consecutive cycles,
+and the lanes run sends its whole burst that way.
+
 Vector files
 ~~~~~~~~~~~~
 
@@ -120,14 +125,19 @@ framing          delimiter ending on the window's last LLR and one LLR       NO_
                  later, no delimiter, distances 8 and 9, remainders of 16    codewords
                  and 15 LLRs, a long remainder, start beats inside open
                  bursts, beats outside bursts, LLRs of -8, idle cycles in
-                 a burst, threshold 0 with a 20-beat window
+                 a burst, threshold 0 with a 20-beat window, a delimiter
+                 on a burst's last beat, a short burst that ends in its
+                 search, a one-beat burst that closes a burst in its
+                 search, two bursts back to back at the full input rate
 stall            50 codewords of profile 7 at line rate; the framer holds    at least 14 drops in at least two runs, one ordered status
                  both channels for the first 20 codewords, lets go for 1500  word per codeword, DROPPED equal to the dropped status words
                  cycles, holds again up to codeword 40, then holds the       taken (also while both channels are held), data still sent
                  status channel alone for 2000 cycles                        while only ``out_status_ready`` is held
 limits           limit 1 on a clean channel (profiles 0 and 4), a late last  each status word exact; DECODE_CFG reads back what was
                  correction at its limit and one iteration short, a          written
-                 non-converging codeword at written limits 10, 3, 0, 15, 11
+                 non-converging codeword at written limits 10, 3, 0, 15
+                 and 11, early stops on the last row group of limit 2 and
+                 on the one before it
 hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, the non-converging codeword pressure-stopped and
                  never converging, limit 10                                  replayed bit-exact, every other codeword bit-exact
 resets           ``rst_n`` alone in mid-burst with a codeword in decode,     see Resets below
@@ -142,6 +152,10 @@ review           directed cases of the design review (below)                 OCC
 pressure         16 codewords of profile 7 at line rate; then, with a fill   no pressure stop in the first part; in the second exactly
                  mark of 64 words, two non-converging codewords of profile   one stop, on the older codeword, and PRESSURE = 1
                  6 in both slots while three short codewords wait
+lanes            256 clean codewords of profile 7 in one burst at the full   each status word and data beat exact, so a lane whose
+                 input rate, each with one weak wrong-sign LLR that only     clean flag misses the error stops the decode too early
+                 one lane sees; the slots take them in turn, so each of
+                 the 128 lanes is tried in both slots
 ===============  ==========================================================  =========================================================
 
 Resets
@@ -211,23 +225,25 @@ Results
 ~~~~~~~
 
 Every run passes on the current RTL, built by Verilator 5.046 with the
-memory macros' simulation models. The ten runs take 9.2 seconds together.
+memory macros' simulation models. The eleven runs take 15.4 seconds
+together in the sign-off bench check, of which the lanes run takes 3.3.
 Bits are the data bits compared with the model.
 
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
 run              cycles  seconds  status  codewords  bits     dropped  pressure  truncated  result
                                   words   bit-exact                    stops
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
-workload         28691   1.27     15      15         167808   0        0         0          pass
-profiles         48199   2.06     30      30         177280   0        0         0          pass
-framing          12493   0.52     18      15         21504    0        0         3          pass
-stall            24997   0.97     50      26         26624    24       0         0          pass
-limits           22507   0.88     9       9          33152    0        0         0          pass
-hard_line_rate   21919   1.01     9       9          131328   0        1         0          pass
-resets           16033   0.62     9       8          16384    0        0         1          pass
-axi              7153    0.30     7       7          9216     0        0         0          pass
-review           16947   0.68     7       7          67200    0        0         0          pass
-pressure         14209   0.63     21      21         25600    0        1         0          pass
+workload         28691   1.88     15      15         167808   0        0         0          pass
+profiles         48199   2.31     30      30         177280   0        0         0          pass
+framing          13995   0.76     20      17         25600    0        0         3          pass
+stall            24997   1.24     50      26         26624    24       0         0          pass
+limits           27045   1.27     11      11         43392    0        0         0          pass
+hard_line_rate   21919   1.48     9       9          131328   0        1         0          pass
+resets           16033   0.70     9       8          16384    0        0         1          pass
+axi              7145    0.40     7       7          9216     0        0         0          pass
+review           16947   1.17     7       7          67200    0        0         0          pass
+pressure         14209   0.92     21      21         25600    0        1         0          pass
+lanes            60307   3.29     256     256        262144   0        0         0          pass
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
 
 The workload prints ``FIGURE cycles_per_codeword 1563``: 37,631 slot-cycles
@@ -265,7 +281,7 @@ Seen while running:
   the memory wrappers' one-access assertions fire in the first three cycles
   of the initial reset, while the bank enables are still unknown. Each run
   still ends with ``BENCH PASS``, but the simulator's exit status is 1. With
-  the RTL's assertions compiled out, all ten runs pass from three random
+  the RTL's assertions compiled out, all eleven runs pass from three random
   initial states.
 
 We checked that the testbench fails on bad input: a single flipped bit in
@@ -273,6 +289,11 @@ one expected data beat fails the workload at that beat, a fill mark of 16
 words written at the start of the workload gives two pressure stops and
 fails it (the replayed outputs of both stops still match), and moving
 either core-reset release of the resets run by one cycle fails that run.
+The newer cases fail on copies of the RTL with a fault put in: a front end
+that counts one missing delimiter a cycle fails framing on NO_DELIMITER (7
+for 8), a slot that ignores an early stop while it drains fails limits (48
+row groups for 47), and a clean flag stuck at 1 on lane 25 of slot B or
+lane 127 of slot A fails lanes (28 row groups for 30 and for 29).
 
 Interpretations and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +336,245 @@ Vectors
 ``python3 tests/make_cases.py`` writes every run's files, and
 ``python3 tests/make_cases.py --check`` reads them back as the testbench
 does, rebuilds each burst from its flags, decodes it again with the model
-and compares the result and the line rate. The check fails on a changed
-start flag or status word. The files must be written again whenever the
-model changes.
+and compares the result and the line rate of every burst sent at line rate.
+The check fails on a changed start flag or status word. The files must be written again whenever the model changes.
+
+Mutants
+-------
+
+The sign-off mutant check's default draw left five survivors. Four of them
+cannot change anything at the ports, and the fifth changes only cycle counts
+that the specification does not fix.
+
+=========================  ============  ===============================================  ===========================
+place                      signal        change                                           outcome
+=========================  ============  ===============================================  ===========================
+layer_scheduler.sv:672     step_span     the then-arm's 3 becomes 11                      equivalent
+codeword_assembler.sv:349  done_profile  loaded in every cycle, not only on a             equivalent; framing comes
+                                         codeword's last beat                             within one cycle of it
+layer_scheduler.sv:1144    pending       slot B never marks APP word 101                  equivalent
+layer_scheduler.sv:1027    countdown     slot A counts down while its last row groups     survives; slot-cycles only
+                                         are still in flight
+layer_scheduler.sv:324     take_parity   the state term is left out                       equivalent
+=========================  ============  ===============================================  ===========================
+
+* step_span. The then-arm is used only by a row group with fewer than three
+  kept edges. Over all 8 profiles and 24 row groups of the group ROM the
+  fewest kept edges are 3 (profile 7, which keeps one or two information
+  edges beside two or three parity edges), so the arm is dead, which is also
+  why coverage never reaches it.
+* done_profile. The register is read only with ``cw_push``, which the
+  codeword's last job raises 3 or 4 cycles after the codeword's last beat
+  (the job queue is empty then, since the column's low job was queued 8
+  beats earlier and takes at most 4 cycles). What the register is loaded
+  from changes only with the first payload beat of the next burst, and that
+  beat comes 5 cycles after the last beat at the earliest: the next start
+  beat may follow at once, but its delimiter needs beats 0 to 3. The
+  framing run now sends exactly this case,
+  a codeword that ends on its burst's end beat and a profile 6 burst that
+  starts in the next cycle with its delimiter first and its beats on
+  consecutive cycles. A probe in a copy of the RTL showed the push 4 cycles
+  and the new profile 5 cycles after the last beat.
+* pending, word 101. Word 101 is the odd half of column 50, which only
+  profiles 0 and 1 decode. With the reads as close as the hold rule allows
+  and no check-port slots, the model's schedule puts every read of word 101
+  at least 35 cycles after the write it follows (39 in profile 0), and
+  stalls, holds and output reads only move reads later, so the scoreboard
+  bit is never needed. The scoreboard itself is covered: profile 7 stalls on
+  it in ten of the eleven runs, and a scoreboard that never marks a word
+  fails the same ten.
+* countdown. A slot that reaches its limit or is stopped by pressure waits
+  until its last row group is done and then four more cycles. With the
+  mutant, slot A counts down while the groups are still in flight, so it
+  leaves 0 to 7 cycles after them instead of 4. The park reads only
+  information columns, the last edges of every row group are parity
+  columns, and the parity pass waits on the scoreboard, so no output or
+  status changes. OCCUPANCY moves by -4 to +3 slot-cycles for each such
+  codeword in slot A. The specification fixes no slot-cycle count that
+  closely (eight codewords decoded alone took 16 to 91 slot-cycles more than
+  the budget's model gives), so the mutant stays a survivor. It would be caught if
+  both slots had to take the same slot-cycles for the same codeword, within
+  one cycle: a non-converging codeword decoded alone and then twice in one
+  burst (slots A and B) differs from twice the first by -1 slot-cycle on the
+  RTL for five such codewords, and by -3, +3 or +1 with the mutant.
+* take_parity. ``candidate_mode`` is the state of the same slot one cycle
+  earlier, because the lookup slot of one cycle is the decide slot of the
+  next. The mutant therefore differs only in the cycle after a slot leaves
+  PARITY, which happens when the pass's last row group reaches stage 8, long
+  after its last read set ``parity_issue_done``. ``take_parity`` is 0 in that
+  cycle either way.
+
+A second draw (seed 2) left six survivors. The lanes run was added for one
+of them, and the others are equivalent or out of reach.
+
+=========================  =================  ==========================================  ===========================
+place                      signal             change                                      outcome
+=========================  =================  ==========================================  ===========================
+axi_regs.sv:84             TRUNCATED bit 13   stuck at 0                                  needs 8192 truncated
+                                                                                          codewords
+node_lane.sv:187           flag, lane 25 of   stuck at 1                                  caught by lanes
+                           slot B
+layer_scheduler.sv:1146    pending            slot B clears word 7 on a write of word 6   equivalent
+layer_scheduler.sv:1144    pending            slot A never marks APP word 83              equivalent
+layer_scheduler.sv:912     parity_issue_done  slot A clears it in every cycle             equivalent
+layer_scheduler.sv:323     take_decode        a pressure stop no longer holds the next    equivalent
+                                              group's first read
+=========================  =================  ==========================================  ===========================
+
+* Lane flag. A lane whose clean flag is stuck at 1 lets the clean counter
+  run through a row group that only this lane finds unclean. The lanes run
+  gives every lane of both slots such a group as the last unclean one, so
+  with a stuck flag the decode stops 24 row groups after the punctured
+  variables settle (28 row groups) instead of 24 after the error (29 or
+  30). Stuck flags on lane 25 of slot B and lane 127 of slot A each fail
+  the run.
+* Word 7. Row groups 2r and 2r + 1 read the even and the odd half of column
+  3 in that order, and the even half's write lands after the odd half's
+  read, so the bit is cleared before its own write instead of at it. The
+  next read of word 7 comes at least 3 cycles after that write (profile 7,
+  tightest schedule), so the early clear is never seen. Over all runs the
+  even write came 5 to 9 cycles after the odd read. Only an output read can
+  delay that read, by 2 cycles, and the output reads a park word at most
+  once in 15 cycles, so the order never turns.
+* Word 83. As for word 101: the odd half of column 41 (profiles 0 to 2) is
+  read at least 25 cycles after the write it follows.
+* parity_issue_done. The pass issues a few reads past its last row group
+  before the last group's flags arrive. They belong to the next row group
+  (or to none after row group 23), whose flags would come after the slot
+  has left PARITY, so they count for nothing.
+* take_decode. At a pressure stop the slot issues the first read of the
+  next group in the cycle that it enters its drain. The read ends in no
+  write and no group count, the park does not look at the scoreboard, and
+  the next load clears the scoreboard bit it set.
+* TRUNCATED bit 13 needs 8192 truncated codewords, which no run of the
+  testbench's length reaches. The same holds for the high bits of every
+  counter.
+
+Coverage
+~~~~~~~~
+
+Coverage reached 99.8 % of lines and 99.4 % of branches before the framing
+and limits runs were extended, and 99.8 % (1989 of 1993 lines) and 99.6 %
+(1276 of 1281 branches) after. Of the branches it left before:
+
+* burst_frontend.sv:305 and 307 (a delimiter on the burst's last beat, and a
+  burst that ends during its search) are reached by the new framing bursts.
+* layer_scheduler.sv:1016 (an early stop while the slot drains after its
+  limit) is reached by the new limits codewords.
+* burst_frontend.sv:320 cannot be reached. Two bursts without a delimiter
+  end in one cycle only when a start beat closes a burst in its search and
+  is itself a miss. No burst is in its search after that, so a cycle
+  without a miss, which empties the pending count, must come before the
+  next such pair. The pending count never exceeds 1 and ``missed_total``
+  never exceeds 2, which an exhaustive search over the stage's states and
+  inputs confirms.
+* codeword_assembler.sv:239 cannot be reached. A high job of a partly
+  received column needs 9 to 15 received beats in it, and the only partial
+  column of any profile (column 28 of profile 4, K = 7296) has 8.
+* layer_scheduler.sv:318, else-arm, cannot be reached. The edge ROM gives
+  columns up to 68 and 0 by default, and park addresses stay below 116, so
+  every candidate address is below 138.
+* layer_scheduler.sv:672, then-arm, cannot be reached (see step_span above).
+* reset_sync.sv:17, the scan bypass, needs ``scan_mode`` at 1, which is 0
+  in function.
+
+Scan and reset checks
+---------------------
+
+Two short simulations of our own cover what the testbench does not: the
+scan chains of the placed netlist in shift mode, and the control outputs
+after reset in four-state logic. Neither runs in CI yet.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-sim`` runs the flow's last netlist (``$(BUILD)/placed.v``, or
+``SCAN_NETLIST``) in the simulator with the testbench
+``tests/scan/scan_shift_tb.sv``. The cells are simulated by their function.
+``scripts/liberty_cells.py`` writes a model of every cell of the slow
+Liberty files (LVT and SLVT) from its ``function``, ``ff`` and ``latch``
+groups. The kit describes its clock gates by a state table, which the
+script does not read, so it writes the latch and AND gate of the clock gate
+from the roles of its pins. The SRAM macros run on ``models/``.
+
+The testbench holds ``scan_en`` and ``scan_mode`` at 1 and drives ``clk``
+and ``axi_clk`` from one 5 ns test clock, as the chip does in shift mode
+with its divider bypassed. ``scripts/scan_chains.py`` reads the chain order
+that the layout wrote to ``reports/scan_chains.txt`` and fails unless it
+holds chains 0 to 15, each with consecutive elements, at least one flop
+and no latch at either end. It gives the testbench each chain's flop count
+L.
+
+* Each chain gets its own pseudo-random bit stream on ``scan_in[n]``,
+  changed on the falling edge.
+* From cycle L on, ``scan_out[n]`` must show the bit applied L cycles
+  earlier, inverted when L is odd, because the scan flops have QN only. A
+  lockup latch passes its bit on within the cycle and counts for neither.
+* 256 bits are compared on every chain after it has filled. Every flop
+  starts unknown, so a chain that is too long, cut or undriven shows X or Z
+  and fails, and a chain that is too short or carries another chain's bits
+  disagrees within a few bits.
+
+==========  ======  =======  ========  =============  ======
+chain       flops   latches  polarity  bits compared  result
+==========  ======  =======  ========  =============  ======
+0 to 14     2022    0        true      256            pass
+15          2020    1        true      258            pass
+==========  ======  =======  ========  =============  ======
+
+This is the placed netlist of the current flow (32,350 scan flops). The run
+takes about 18 s, of which 5 s write the cell models and 10 s simulate
+2,278 cycles. Every chain has an even length, so only the failure run below
+shows an inverted output.
+
+We saw it fail on three bad inputs:
+
+* The SI pins of element 100 of chain 3 and element 1500 of chain 7
+  exchanged in a copy of the netlist. Chain 3 became 3,422 flops long and
+  showed X on all 256 bits, and chain 7 became 622 flops long and had 146 of
+  256 bits wrong.
+* The output buffer of ``scan_out[0]`` replaced by an inverter. Chain 0 had
+  256 of 256 bits wrong.
+* A chain order without chain 15, or with one element missing. The script
+  failed before the simulation.
+
+The check covers shift only. Capture cycles, timing and the netlist's
+behaviour in function are not simulated here.
+
+Reset
+~~~~~
+
+``make reset-x-sim`` runs the RTL in four-state logic with the testbench
+``tests/reset_x/reset_x_tb.sv`` and the models of the SRAM macros and the
+clock gate. Every input is known from time 0, with ``scan_en`` and
+``scan_mode`` at 0 and the ready inputs low while idle, so that an unknown
+valid is held rather than taken. Both resets are held low for 16 cycles of
+``clk`` and released together.
+
+These outputs are sampled on every falling edge of ``clk`` and must never be
+X or Z: ``out_valid``, ``out_last``, ``out_status_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+``s_axi_rvalid`` and every bit of ``scan_out``. While a reset is held, the
+check starts once three edges of its clock have passed (two in the
+synchroniser and one in the registers). After release, it starts in the
+cycle before edge k + 2 of ``clk`` and edge k + 3 of ``axi_clk``, the first
+transfers that the interface specification allows (section Resets).
+
+The run then has 400 idle cycles, one burst (the 64-LLR delimiter and one
+all-zero codeword of profile 7) with a DECODE_CFG write and an ID read
+beside it, 200 cycles with the framer ready, and 200 cycles with it not
+ready.
+
+==================================================  ====================================  ======
+check                                               outcome                               result
+==================================================  ====================================  ======
+``out_valid``, ``out_last``, ``out_status_valid``   known at all 1399 edges               pass
+the five AXI handshake outputs, ``scan_out``        known at all 1394 edges               pass
+burst                                               1 status word (0x00A17118), 16 beats  pass
+registers                                           write answered, ID reads 0x50464C44   pass
+==================================================  ====================================  ======
+
+The run takes under 1 s. We saw it fail on a copy of the RTL in which
+``s_axi_bvalid`` lost its reset: ``s_axi_bvalid`` was unknown at 1392 of
+1394 edges, ``s_axi_awready`` and ``s_axi_wready`` at 1383, and the
+register write got no response, so 4 of 11 checks failed.

@@ -1309,6 +1309,7 @@ module pilotfish_ldpc_tb;
       "axi": watchdog_cycles = 25000;
       "review": watchdog_cycles = 45000;
       "pressure": watchdog_cycles = 40000;
+      "lanes": watchdog_cycles = 150000;
       default: watchdog_cycles = 10000;
     endcase
 
@@ -1327,7 +1328,7 @@ module pilotfish_ldpc_tb;
         ready_percent = 60;
         run_generic();
       end
-      "limits", "hard_line_rate", "pressure": run_generic();
+      "limits", "hard_line_rate", "pressure", "lanes": run_generic();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

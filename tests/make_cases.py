@@ -62,14 +62,16 @@ class Stimulus:
     def comment(self, text):
         self.lines.append(f"// {text}")
 
-    def beat(self, word, start=False, end=False, profile=None, extra_idle=0):
+    def beat(self, word, start=False, end=False, profile=None, extra_idle=0, rush=False):
         idle = extra_idle
-        while True:
+        while not rush:
             self.credit += RATE_STEP
             if self.credit >= BEAT_STEP:
                 self.credit -= BEAT_STEP
                 break
             idle += 1
+        if rush:
+            self.restart()
         if idle > 15:
             self.idle_cycles(idle - 15, restart=False)
             idle = 15
@@ -189,11 +191,13 @@ class Run:
     # BURSTS
     def burst(self, profile, codewords, preamble=PREAMBLE_LLRS, pattern=None, delimiter=True,
               delimiter_errors=0, tail=0, end=True, start=True, flags=None, events=None,
-              gaps=None, guard=True, stop_at=None):
+              gaps=None, guard=True, stop_at=None, rush=0):
         """Send one burst at line rate and record what it must produce.
         events maps a beat index to callables run before that beat (register
         writes and markers inside the burst). stop_at cuts the burst before
-        that beat, for a reset; codewords not complete by then are left out."""
+        that beat, for a reset; codewords not complete by then are left out.
+        The first rush beats go out on consecutive cycles, the full input rate,
+        and with rush True every beat does."""
         captured = self.settings()
         flags = self.flags if flags is None else flags
         parts = [frontend.preamble_llrs(preamble)]
@@ -241,7 +245,8 @@ class Run:
             first = index == 0 and start
             last = index == len(words) - 1 and end
             extra = gaps.get(index, 0) if gaps else 0
-            self.stim.beat(word, start=first, end=last, profile=profile if first else None, extra_idle=extra)
+            self.stim.beat(word, start=first, end=last, profile=profile if first else None, extra_idle=extra,
+                           rush=rush is True or index < rush)
 
         for llrs_found in found:
             self.decoded(profile, llrs_found, captured["limit"], flags)
@@ -400,6 +405,24 @@ def framing():
     check_missed(run.burst(7, [run.channel_codeword(7)], preamble=100, delimiter_errors=1), "threshold 0")
     run.write(DELIM_CFG, DELIM_CFG_RESET)
     check_found(run.burst(7, [run.channel_codeword(7)], preamble=269), "defaults again")
+
+    # a delimiter that ends on the burst's last beat leaves no payload, and a
+    # short burst that ends during its search has no delimiter
+    check_found(run.burst(7, [], preamble=0), "delimiter on the last beat")
+    check_missed(run.burst(7, [], preamble=160, delimiter=False), "end during the search")
+
+    # a one-beat burst closes a burst in its search, so two bursts without a
+    # delimiter end on one beat
+    check_missed(run.burst(7, [], preamble=16, delimiter=False, end=False), "closed during the search")
+    check_missed(run.burst(7, [], preamble=16, delimiter=False, guard=False), "one-beat burst")
+
+    # bursts back to back at the full input rate: the start beat follows the
+    # end beat that completes a codeword, and the next profile's first payload
+    # beat comes as early as the delimiter allows; the idle cycles after the
+    # rushed beats give back the time they gained
+    check_found(run.burst(7, [run.channel_codeword(7)], preamble=256), "before back to back")
+    check_found(run.burst(6, [run.channel_codeword(6)], preamble=0, guard=False, rush=5, gaps={5: 4}),
+                "back to back")
     return run
 
 
@@ -438,6 +461,19 @@ def late_correction(run, profiles_to_try, ebn0_db):
     raise SystemExit("no late-correction codeword found")
 
 
+def stop_at_limit(run, profiles_to_try, late):
+    """A channel codeword whose early stop falls on the last row group of an
+    iteration, or with late on the one before it. Returns it with the
+    iteration limit that ends on that iteration."""
+    for attempt in range(600):
+        profile = profiles_to_try[attempt % len(profiles_to_try)]
+        llrs = run.channel_codeword(profile)
+        natural = decoder.decode(llrs, profile, 10)
+        if natural.passed and natural.row_groups % 24 == (23 if late else 0):
+            return profile, llrs, -(-natural.row_groups // 24)
+    raise SystemExit("no codeword that stops at the end of an iteration found")
+
+
 def limits():
     run = Run("limits", 5)
 
@@ -466,6 +502,17 @@ def limits():
         entry = run.entries[-1]
         assert entry["result"].row_groups == 24 * effective and not entry["result"].passed
         run.stim.drain(len(run.entries))
+
+    # an early stop on the last row group of the limit needs no parity pass;
+    # one on the row group before it drops the last group's updates
+    for late in (False, True):
+        profile, llrs, limit = stop_at_limit(run, (6, 5), late)
+        run.write(DECODE_CFG, 0x0000E000 | limit)
+        check_found(run.burst(profile, [llrs]), "stop at the limit")
+        result = run.entries[-1]["result"]
+        assert result.passed and result.row_groups == 24 * limit - late
+        run.stim.drain(len(run.entries))
+        print(f"limits: early stop after {result.row_groups} row groups of profile {profile} at limit {limit}")
     return run
 
 
@@ -680,6 +727,72 @@ def pressure():
     return run
 
 
+# RUN: LANES
+# In a clean codeword of profile 7 only the first four row groups are unclean,
+# while the punctured variables settle. One weak wrong-sign LLR on variable
+# 2 i + h of parity column 60 adds one unclean row group, group 4 + h, the
+# first to read it, where only lane i sees the error. The decode stops 24 row
+# groups after it. Had lane i's flag missed the error, it would stop 24 row
+# groups after the punctured ones, one or two groups sooner.
+LANE_COLUMN = 60
+LANE_GROUP = 4
+
+
+def clean_lanes(app, edges, record, app_new):
+    """Clean flag of each lane of a row group: even parity of the APP signs as
+    read, and read and new APP signs equal to the VC sign on every edge."""
+    if record is None:
+        cv_old = np.zeros_like(app)
+    else:
+        min1, min2, index, signs = record
+        magnitude = np.maximum(np.where(edges[:, None] == index[None, :], min2, min1) - 1, 0)
+        cv_old = np.where(signs[edges], -magnitude, magnitude)
+    vc_sign = np.clip(app - cv_old, -decoder.APP_LIMIT, decoder.APP_LIMIT) < 0
+    read_sign = app < 0
+    parity_even = ~np.bitwise_xor.reduce(read_sign, axis=0)
+    return parity_even & (read_sign == vc_sign).all(axis=0) & ((app_new < 0) == vc_sign).all(axis=0)
+
+
+def lane_codeword(run, lane, half):
+    profile = 7
+    info = code.random_info(profile, run.next_seed())
+    llrs = channel.clean_llrs(code.transmitted(profile, code.encode(profile, info))).astype(np.int8)
+    offset = code.PROFILES[profile].info_bits - code.PUNCTURED - code.MOTHER_INFO
+    index = offset + LANE_COLUMN * 256 + 2 * lane + half
+    llrs[index] = -1 if llrs[index] > 0 else 1
+
+    # unclean lanes of every row group, checked against the model's flag
+    result = decoder.decode(llrs, profile, 10)
+    plans = decoder.group_plans(profile)
+    slot = decoder.Slot(code.mother_llrs(profile, llrs))
+    records = [None] * decoder.ROW_GROUPS
+    unclean = []
+    for n in range(result.row_groups):
+        plan = plans[n % decoder.ROW_GROUPS]
+        app = slot.read(plan.words, plan.rotations)
+        app_new, record, _ = decoder.check_node(app, plan.edges, records[n % decoder.ROW_GROUPS])
+        flags = clean_lanes(app, plan.edges, records[n % decoder.ROW_GROUPS], app_new)
+        assert flags.all() == result.clean_groups[n]
+        unclean.append(np.flatnonzero(~flags).tolist())
+        records[n % decoder.ROW_GROUPS] = record
+        slot.write(plan.words, plan.rotations, app_new)
+    groups = [n for n, lanes in enumerate(unclean) if lanes]
+    assert result.passed and groups[-1] == LANE_GROUP + half and unclean[groups[-1]] == [lane], (lane, half, groups)
+    assert groups[-2] < LANE_GROUP and result.row_groups == groups[-1] + 25
+    return llrs
+
+
+def lanes():
+    run = Run("lanes", 11)
+
+    # One burst at the full input rate: a codeword arrives every 232 cycles
+    # and takes longer than that in its slot but less than twice as long, so
+    # the slots take the codewords in turn and every lane is tried in both.
+    codewords = [lane_codeword(run, n // 2, int(run.rng.integers(0, 2))) for n in range(2 * decoder.LANES)]
+    check_found(run.burst(7, codewords, preamble=0, rush=True), "lanes")
+    return run
+
+
 # SELF-CHECK
 # Reads the written files back as the bench does, rebuilds every burst from
 # its start and end flags, and decodes it again with the settings that the
@@ -712,7 +825,7 @@ def replay(directory, name):
             expected.append((status.decoded(result, burst["profile"], len(expected)), result.crc))
         if found[1]:
             expected.append((status.discarded(burst["profile"], burst["limit"], len(expected), truncated=True), 0))
-        if burst["gapless"] and len(burst["words"]) > 100:
+        if burst["gapless"] and not burst["rushed"] and len(burst["words"]) > 100:
             rates.append(16 * (len(burst["words"]) - 1) / (cycles - 1 - burst["first"]))
 
     for kind, value in read_records(directory / f"{name}.stim"):
@@ -725,10 +838,12 @@ def replay(directory, name):
                 settings = registers.settings()
                 burst = None
                 if settings["enable"]:
-                    burst = dict(settings, profile=(value >> 68) & 7, words=[], first=cycles - 1, gapless=True)
+                    burst = dict(settings, profile=(value >> 68) & 7, words=[], first=cycles - 1, gapless=True,
+                                 rushed=True)
             if burst is not None:
                 if burst["words"]:
                     burst["gapless"] &= ((value >> 64) & 0xF) <= 1
+                    burst["rushed"] &= ((value >> 64) & 0xF) == 0
                 burst["words"].append(value & (2**64 - 1))
                 if end:
                     close(burst)
@@ -764,7 +879,8 @@ def replay(directory, name):
 
 
 # runs whose expectations follow from the stimulus alone, without resets
-SELF_CHECKED = ("workload", "profiles", "framing", "stall", "limits", "hard_line_rate", "axi", "review", "pressure")
+SELF_CHECKED = ("workload", "profiles", "framing", "stall", "limits", "hard_line_rate", "axi", "review", "pressure",
+                "lanes")
 
 
 RUNS = {
@@ -778,6 +894,7 @@ RUNS = {
     "axi": axi,
     "review": review,
     "pressure": pressure,
+    "lanes": lanes,
 }
 
 
