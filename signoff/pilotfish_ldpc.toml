@@ -90,3 +90,29 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers, so the chip's test controller drives the resets directly"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "burst_frontend"
+text = ["missed_total > 3'd3"]
+reason = "at most two bursts end in their search per cycle and the pending count never passes 1, so the total never passes 2"
+
+[[coverage.exclude]]
+module = "codeword_assembler"
+text = ["if (partial) begin"]
+reason = "a partial high job needs 9 to 15 received beats in a column, and the only partly received column of any profile has 8"
+
+[[coverage.exclude]]
+module = "layer_scheduler"
+text = ["candidate_addr < 8'(WORDS)"]
+reason = "the edge ROM and the park addresses keep every candidate address below 138"
+
+[[coverage.exclude]]
+module = "layer_scheduler"
+text = ["step_edges < 5'd3"]
+reason = "every row group of every profile keeps at least three edges (group ROM), so the minimum span is never applied"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? reset_n_in"]
+reason = "the scan bypass of the reset synchroniser is used only in scan, where scan_mode is 1"
