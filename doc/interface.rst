@@ -95,6 +95,10 @@ A slot is occupied from the start of its load until its park area has been
 written and it could load again, so OCCUPANCY divided by two is the block's
 decode time. The testbench derives the throughput figure from it.
 
+The two slots are symmetric. A codeword adds the same slot-cycles to
+OCCUPANCY whichever slot decodes it, to within one cycle, unless its park
+has to wait for the park of the other slot.
+
 Status word
 -----------
 

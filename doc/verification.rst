@@ -134,10 +134,12 @@ stall            50 codewords of profile 7 at line rate; the framer holds    at 
                  cycles, holds again up to codeword 40, then holds the       taken (also while both channels are held), data still sent
                  status channel alone for 2000 cycles                        while only ``out_status_ready`` is held
 limits           limit 1 on a clean channel (profiles 0 and 4), a late last  each status word exact; DECODE_CFG reads back what was
-                 correction at its limit and one iteration short, a          written
-                 non-converging codeword at written limits 10, 3, 0, 15
+                 correction at its limit and one iteration short, a          written; the pair has both slots busy at once and adds
+                 non-converging codeword at written limits 10, 3, 0, 15      twice the slot-cycles of the codeword alone, within 2
                  and 11, early stops on the last row group of limit 2 and
-                 on the one before it
+                 on the one before it, then a non-converging codeword of
+                 profile 7 alone and twice in one burst at limit 1, and
+                 the same for profile 6
 hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, the non-converging codeword pressure-stopped and
                  never converging, limit 10                                  replayed bit-exact, every other codeword bit-exact
 resets           ``rst_n`` alone in mid-burst with a codeword in decode,     see Resets below
@@ -225,25 +227,26 @@ Results
 ~~~~~~~
 
 Every run passes on the current RTL, built by Verilator 5.046 with the
-memory macros' simulation models. The eleven runs take 15.4 seconds
-together in the sign-off bench check, of which the lanes run takes 3.3.
+memory macros' simulation models. The eleven runs take 16.5 seconds when
+run one after another, of which the lanes run takes 3.4. The sign-off bench
+check, run with six jobs, gave 19.1 and 23.5 seconds of simulation.
 Bits are the data bits compared with the model.
 
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
 run              cycles  seconds  status  codewords  bits     dropped  pressure  truncated  result
                                   words   bit-exact                    stops
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
-workload         28691   1.88     15      15         167808   0        0         0          pass
-profiles         48199   2.31     30      30         177280   0        0         0          pass
-framing          13995   0.76     20      17         25600    0        0         3          pass
-stall            24997   1.24     50      26         26624    24       0         0          pass
-limits           27045   1.27     11      11         43392    0        0         0          pass
-hard_line_rate   21919   1.48     9       9          131328   0        1         0          pass
-resets           16033   0.70     9       8          16384    0        0         1          pass
-axi              7145    0.40     7       7          9216     0        0         0          pass
-review           16947   1.17     7       7          67200    0        0         0          pass
-pressure         14209   0.92     21      21         25600    0        1         0          pass
-lanes            60307   3.29     256     256        262144   0        0         0          pass
+workload         28691   2.15     15      15         167808   0        0         0          pass
+profiles         48199   2.70     30      30         177280   0        0         0          pass
+framing          13995   0.80     20      17         25600    0        0         3          pass
+stall            24997   1.65     50      26         26624    24       0         0          pass
+limits           33741   1.66     17      17         55680    0        0         0          pass
+hard_line_rate   21919   1.19     9       9          131328   0        1         0          pass
+resets           16033   0.80     9       8          16384    0        0         1          pass
+axi              7145    0.44     7       7          9216     0        0         0          pass
+review           16947   0.87     7       7          67200    0        0         0          pass
+pressure         14209   0.83     21      21         25600    0        1         0          pass
+lanes            60307   3.41     256     256        262144   0        0         0          pass
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
 
 The workload prints ``FIGURE cycles_per_codeword 1563``: 37,631 slot-cycles
@@ -343,8 +346,8 @@ Mutants
 -------
 
 The sign-off mutant check's default draw left five survivors. Four of them
-cannot change anything at the ports, and the fifth changes only cycle counts
-that the specification does not fix.
+cannot change anything at the ports. The fifth changes only OCCUPANCY, and
+the limits run now catches it.
 
 =========================  ============  ===============================================  ===========================
 place                      signal        change                                           outcome
@@ -353,7 +356,7 @@ layer_scheduler.sv:672     step_span     the then-arm's 3 becomes 11            
 codeword_assembler.sv:349  done_profile  loaded in every cycle, not only on a             equivalent; framing comes
                                          codeword's last beat                             within one cycle of it
 layer_scheduler.sv:1144    pending       slot B never marks APP word 101                  equivalent
-layer_scheduler.sv:1027    countdown     slot A counts down while its last row groups     survives; slot-cycles only
+layer_scheduler.sv:1027    countdown     slot A counts down while its last row groups     caught by limits
                                          are still in flight
 layer_scheduler.sv:324     take_parity   the state term is left out                       equivalent
 =========================  ============  ===============================================  ===========================
@@ -389,14 +392,35 @@ layer_scheduler.sv:324     take_parity   the state term is left out             
   leaves 0 to 7 cycles after them instead of 4. The park reads only
   information columns, the last edges of every row group are parity
   columns, and the parity pass waits on the scoreboard, so no output or
-  status changes. OCCUPANCY moves by -4 to +3 slot-cycles for each such
-  codeword in slot A. The specification fixes no slot-cycle count that
+  status changes. Only OCCUPANCY moves, by -4 to +3 slot-cycles for each
+  such codeword in slot A. No absolute slot-cycle count is fixed that
   closely (eight codewords decoded alone took 16 to 91 slot-cycles more than
-  the budget's model gives), so the mutant stays a survivor. It would be caught if
-  both slots had to take the same slot-cycles for the same codeword, within
-  one cycle: a non-converging codeword decoded alone and then twice in one
-  burst (slots A and B) differs from twice the first by -1 slot-cycle on the
-  RTL for five such codewords, and by -3, +3 or +1 with the mutant.
+  the budget's model gives), but the interface specification (section
+  Registers) requires both slots to add the same slot-cycles for a codeword,
+  within one cycle. The limits run sends a non-converging codeword alone,
+  which slot A decodes, then the same codeword twice in one burst, so that
+  the second arrives while slot A is still busy, and requires the pair to
+  add twice the slot-cycles of the lone codeword, within 2. It does this at
+  limit 1 for profiles 7 and 6.
+
+  ==========  ==================  =====================  ====================
+  profile     RTL: alone, pair    mutant: alone, pair    pair against twice
+                                                         alone (RTL, mutant)
+  ==========  ==================  =====================  ====================
+  7           518, 1035           520, 1037              -1, -3
+  6           810, 1619           806, 1615              -1, +3
+  ==========  ==================  =====================  ====================
+
+  The mutant was put into a copy of the RTL, and the limits run failed on
+  both cases while the other ten runs passed. Two profiles are used because
+  the mutant's error depends on how long the last row groups take to write
+  back. Of ten profile and limit pairs tried (limits 1 to 3), the RTL gave
+  -1 in every one, and the mutant gave -3 or +3 in six and stayed within the
+  tolerance in four (+1 for profiles 4 and 5, -1 for profile 3). The run
+  also checks that the pair had both slots busy at once. Sent as two bursts
+  2000 cycles apart, the pair is decoded twice in slot A, adds exactly
+  twice (1036), and fails that check.
+
 * take_parity. ``candidate_mode`` is the state of the same slot one cycle
   earlier, because the lookup slot of one cycle is the decide slot of the
   next. The mutant therefore differs only in the cycle after a slot leaves

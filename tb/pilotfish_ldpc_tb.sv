@@ -1284,6 +1284,55 @@ module pilotfish_ldpc_tb;
     finish_run();
   endtask
 
+  // RUN: LIMITS
+  // Each slot-symmetry case in the stimulus has three waits: before a
+  // non-converging codeword sent alone, before the same codeword sent twice
+  // in one burst, and after it. OCCUPANCY is read at each wait with both
+  // slots free. The pair must fill both slots at once and add twice the
+  // lone codeword's slot-cycles, to within one cycle for each codeword.
+  localparam int SYMMETRY_TOLERANCE = 2;
+
+  task automatic run_limits();
+    int waits = 0;
+    logic [31:0] occupancy [3];
+    logic [31:0] status;
+    bit both_busy;
+    int alone;
+    int pair;
+    for (int i = 0; i < STIM_DEPTH && stim[i][79:76] !== STIM_END; i++)
+      if (stim[i][79:76] === STIM_WAIT)
+        waits++;
+    if (waits == 0 || waits % 3 != 0)
+      fail($sformatf("limits stimulus has %0d waits, expected three for each symmetry case", waits));
+    start_stimulus();
+    for (int id = 1; id <= waits; id++) begin
+      wait (marker_seen >= id);
+      wait_idle();
+      axi_read(REG_OCCUPANCY, occupancy[(id - 1) % 3]);
+      @(posedge clk);
+      release_wait(id);
+      if (id % 3 == 2) begin
+        both_busy = 1'b0;
+        while (!both_busy && marker_seen < id + 1) begin
+          axi_read(REG_STATUS, status);
+          both_busy |= status[1:0] == 2'b11;
+        end
+      end
+      if (id % 3 == 0) begin
+        alone = int'(occupancy[1] - occupancy[0]);
+        pair = int'(occupancy[2] - occupancy[1]);
+        $display("limits: symmetry case %0d, %0d slot-cycles alone, %0d for the pair, %0d against twice alone",
+                 id / 3, alone, pair, pair - 2 * alone);
+        if (!both_busy)
+          fail($sformatf("symmetry case %0d: the pair never had both slots busy", id / 3));
+        if (alone == 0 || pair - 2 * alone > SYMMETRY_TOLERANCE || 2 * alone - pair > SYMMETRY_TOLERANCE)
+          fail($sformatf("symmetry case %0d: the pair added %0d slot-cycles, the codeword alone %0d",
+                         id / 3, pair, alone));
+      end
+    end
+    finish_run();
+  endtask
+
   // RUN: GENERIC
   task automatic run_generic();
     start_stimulus();
@@ -1303,7 +1352,7 @@ module pilotfish_ldpc_tb;
       "profiles": watchdog_cycles = 120000;
       "framing": watchdog_cycles = 35000;
       "stall": watchdog_cycles = 65000;
-      "limits": watchdog_cycles = 60000;
+      "limits": watchdog_cycles = 85000;
       "hard_line_rate": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 40000;
       "axi": watchdog_cycles = 25000;
@@ -1328,7 +1377,8 @@ module pilotfish_ldpc_tb;
         ready_percent = 60;
         run_generic();
       end
-      "limits", "hard_line_rate", "pressure", "lanes": run_generic();
+      "limits": run_limits();
+      "hard_line_rate", "pressure", "lanes": run_generic();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

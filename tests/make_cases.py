@@ -513,7 +513,31 @@ def limits():
         assert result.passed and result.row_groups == 24 * limit - late
         run.stim.drain(len(run.entries))
         print(f"limits: early stop after {result.row_groups} row groups of profile {profile} at limit {limit}")
+
+    # slot symmetry: the same non-converging codeword alone, then twice in one
+    # burst, so that the second arrives while the first is still in slot A;
+    # the run reads OCCUPANCY at each wait
+    for case, (profile, limit) in enumerate(SYMMETRY_CASES):
+        slot_symmetry(run, profile, limit, 3 * case)
     return run
+
+
+# Two profiles whose last row groups take different times to write back,
+# because a drain count that is off can still come within the tolerance in one.
+SYMMETRY_CASES = ((7, 1), (6, 1))
+
+
+def slot_symmetry(run, profile, limit, waits_before):
+    run.write(DECODE_CFG, 0x0000E000 | limit)
+    llrs = run.noise_codeword(profile)
+    for copies in (1, 2):
+        run.stim.drain(len(run.entries))
+        run.stim.wait(waits_before + copies)
+        check_found(run.burst(profile, [llrs] * copies), "slot symmetry")
+        result = run.entries[-1]["result"]
+        assert not result.passed and result.row_groups == 24 * limit
+    run.stim.drain(len(run.entries))
+    run.stim.wait(waits_before + 3)
 
 
 # RUN: HARD LINE RATE
