@@ -12,7 +12,7 @@ export TOP RTL_FILES RTL_INCLUDES SDC_FILE SIGNOFF_SDC_DIR THREADS BUILD SYNTH_D
 export SYNTH_LIBS SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export DONT_USE_CELLS LAYOUT_DONT_USE TAP_CELL PLATFORM_DIR
 
-.PHONY: all ci synth floorplan place picture checks check-floorplan check-slvt check-congestion test-checks cts route final gds views signoff clean FORCE
+.PHONY: all ci synth floorplan place picture checks check-floorplan check-slvt check-congestion check-clock check-global-route test-checks equivalence cts global-route route eco final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,12 +34,22 @@ INPUTS_global_place = $(BUILD)/scan_swap.odb $(SDC_FILE) flow/setup.tcl flow/glo
 INPUTS_scan_stitch = $(BUILD)/global_place.odb flow/setup.tcl flow/scan_stitch.tcl
 INPUTS_detail_place = $(BUILD)/scan_stitch.odb $(SDC_FILE) flow/setup.tcl flow/detail_place.tcl
 INPUTS_placed = $(BUILD)/detail_place.odb $(SDC_FILE) flow/setup.tcl flow/repair_timing.tcl $(REPAIR_TIMING_HOOK)
+INPUTS_cts = $(BUILD)/placed.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl $(CLOCK_TREE_HOOK) $(REPAIR_TIMING_HOOK)
+INPUTS_global_route = $(BUILD)/cts.odb $(SDC_FILE) flow/setup.tcl flow/global_route.tcl flow/congestion_map.tcl $(REPAIR_TIMING_HOOK)
+INPUTS_route = $(BUILD)/global_route.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl
+INPUTS_eco = $(BUILD)/route.odb $(SDC_FILE) flow/setup.tcl flow/eco.tcl
+INPUTS_final = $(BUILD)/eco.odb $(SDC_FILE) flow/setup.tcl flow/final.tcl
 SETTINGS_floorplan = $(LAYOUT_SETTINGS)
 SETTINGS_scan_swap = $(LAYOUT_SETTINGS)
 SETTINGS_global_place = $(LAYOUT_SETTINGS)
 SETTINGS_scan_stitch = $(LAYOUT_SETTINGS)
 SETTINGS_detail_place = $(LAYOUT_SETTINGS)
 SETTINGS_placed = $(LAYOUT_SETTINGS)
+SETTINGS_cts = $(LAYOUT_SETTINGS)
+SETTINGS_global_route = $(LAYOUT_SETTINGS)
+SETTINGS_route = $(LAYOUT_SETTINGS)
+SETTINGS_eco = $(LAYOUT_SETTINGS)
+SETTINGS_final = $(LAYOUT_SETTINGS)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -53,6 +63,11 @@ $(STAMPS)/global_place.sha: $(BUILD)/scan_swap.odb
 $(STAMPS)/scan_stitch.sha: $(BUILD)/global_place.odb
 $(STAMPS)/detail_place.sha: $(BUILD)/scan_stitch.odb
 $(STAMPS)/placed.sha: $(BUILD)/detail_place.odb
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb
+$(STAMPS)/global_route.sha: $(BUILD)/cts.odb
+$(STAMPS)/route.sha: $(BUILD)/global_route.odb
+$(STAMPS)/eco.sha: $(BUILD)/route.odb
+$(STAMPS)/final.sha: $(BUILD)/eco.odb
 
 # SYNTHESIS
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
@@ -69,8 +84,14 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place.sha
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sha
 $(BUILD)/placed.odb: $(STAMPS)/placed.sha
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+$(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+$(BUILD)/final.odb: $(STAMPS)/final.sha
 
-$(BUILD)/floorplan.odb $(BUILD)/scan_swap.odb $(BUILD)/global_place.odb $(BUILD)/scan_stitch.odb $(BUILD)/detail_place.odb:
+$(BUILD)/floorplan.odb $(BUILD)/scan_swap.odb $(BUILD)/global_place.odb $(BUILD)/scan_stitch.odb $(BUILD)/detail_place.odb \
+$(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	$(LAYOUT) -log $(LOGS)/$(basename $(@F)).log flow/$(basename $(@F)).tcl > /dev/null || { tail -30 $(LOGS)/$(basename $(@F)).log; exit 1; }
 
@@ -80,7 +101,7 @@ $(BUILD)/placed.odb:
 
 # CHECKS
 # A trial global route of the placed design gives the congestion map of the rotator's region.
-INPUTS_congestion = $(BUILD)/placed.odb flow/setup.tcl flow/congestion.tcl
+INPUTS_congestion = $(BUILD)/placed.odb flow/setup.tcl flow/congestion.tcl flow/congestion_map.tcl
 SETTINGS_congestion = $(LAYOUT_SETTINGS)
 $(STAMPS)/congestion.sha: $(BUILD)/placed.odb
 $(BUILD)/reports/congestion.rpt: $(STAMPS)/congestion.sha
@@ -97,6 +118,16 @@ check-slvt: $(BUILD)/placed.odb
 check-congestion: $(BUILD)/reports/congestion.rpt
 	python3 scripts/check_congestion.py $(BUILD)/reports/congestion.rpt $(BUILD)/placed.def
 
+# NETLISTS
+# A stage's netlist leaves out taps, fill and other cells without logic.
+$(BUILD)/placed.v $(BUILD)/final.v: $(BUILD)/%.v: $(BUILD)/%.odb flow/netlist.tcl
+	STAGE=$* $(LAYOUT) -log $(LOGS)/$*.netlist.log flow/netlist.tcl > /dev/null || { tail -30 $(LOGS)/$*.netlist.log; exit 1; }
+
+# EQUIVALENCE
+# The commands stand in the tools include. Only an exit code of 0 passes.
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/synth.v
+	$(CHECK_EQUIVALENCE)
+
 # PICTURES
 # OpenROAD draws the placed DEF, which it can read where the router's database is not.
 picture: $(BUILD)/placed.png
@@ -107,7 +138,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	convert $(BUILD)/placed_full.png -resize 640x640 -colors 32 $@
 
 test-checks:
-	python3 -m pytest -q tests/test_layout_checks.py
+	python3 -m pytest -q tests/test_layout_checks.py tests/test_clock_tree.py
 
 # CONTINUOUS INTEGRATION
 # The flow runs as far as it is written, which is placement for now. Each sign-off run
@@ -125,9 +156,58 @@ ci:
 	$(MAKE) equivalence
 	@echo "ci: 7 passed, 0 failed"
 
+# CLOCK TREE AND ROUTING
+# Global routing is a stage of its own, so that overflow and timing can be judged there
+# before the detailed route starts. The ECO stage applies the fixes listed in its script to
+# the routed design, and the final stage fills the rows.
+cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb $(BUILD)/final.v
+gds: $(BUILD)/final.gds
+
+# The GDS takes the cells' layouts from the platform's libraries. The SRAMs have none and keep
+# their LEF view.
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py $(BUILD)/final.def $@ --technology $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+# Clock sinks of a stage: arrivals, slews and the registers of each port.
+CLOCK_STAGE ?= cts
+$(BUILD)/reports/%.clock.tsv: $(BUILD)/%.odb flow/clock_report.tcl
+	STAGE=$* $(LAYOUT) -log $(LOGS)/$*.clock.log flow/clock_report.tcl > /dev/null || { tail -30 $(LOGS)/$*.clock.log; exit 1; }
+
+check-clock: $(BUILD)/reports/$(CLOCK_STAGE).clock.tsv
+	python3 scripts/check_clock_tree.py $<
+
+check-global-route: $(BUILD)/global_route.odb
+	python3 scripts/check_congestion.py $(BUILD)/reports/global_route.congestion.rpt $(BUILD)/global_route.def
+
 # LATER STAGES
-cts route final gds views signoff:
+views signoff:
 	@echo "make $@: this stage of the flow is not written yet" >&2; exit 1
+
+# SCAN AND RESET CHECKS
+# The shift simulation runs the flow's last netlist on cell models written from the slow
+# Liberty files. The reset check runs the RTL. The commands stand in the tools include.
+.PHONY: scan-sim reset-x-sim
+SCAN_NETLIST ?= $(BUILD)/placed.v
+SCAN_DIR = $(BUILD)/scan
+RESET_X_DIR = $(BUILD)/reset_x
+MACRO_MODELS = $(foreach macro,$(MACROS),models/$(macro).sv)
+
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/liberty_cells.py $(SLOW_LIB_FILES) -o $(SCAN_DIR)/cells.sv
+	python3 scripts/scan_chains.py $(BUILD)/reports/scan_chains.txt -o $(SCAN_DIR)/chains.hex
+	$(SIMULATE_SCAN)
+
+reset-x-sim:
+	@mkdir -p $(RESET_X_DIR)
+	$(SIMULATE_RESET_X)
 
 clean:
 	rm -rf $(BUILD)

@@ -116,8 +116,11 @@ M9           straps 1.6 um wide, every 10.8 um per net; the block's supply pins
   away from it.
 - The macros' M4 supply stripes join the M9 straps that pass over them through
   stacks of at most two cuts.
-- M8 to M9 vias stand at a cut pitch of 0.114 um, which the deck's V8 spacing
-  needs.
+- M8 to M9 vias stand at a cut pitch of 0.13 um, which the deck's V8 spacing
+  needs. The pitch gives each array an odd count of cuts a side, so that the
+  single V8 cut of a rail's stack at the same crossing coincides with one of
+  the array's cuts. At 0.114 um it stood 17 nm from two of them, and the
+  router's check marked 8,206 cut spacing faults (run r11).
 
 The static IR drop has not been analysed yet.
 
@@ -137,6 +140,73 @@ Scan chains
 - The order of every chain is written to ``reports/scan_chains.txt`` in the
   build folder.
 
+Clock tree
+----------
+
+Both clocks enter at the middle of the north edge, in the channel of the
+middle lane group. Most registers stand in the band, so each clock runs down
+that channel to a trunk buffer (BUFx24) at the top of the band, 3 um below
+the APP row, and its tree spreads from there. The tree builder puts the root
+buffer (BUFx16f) at the pin and repeats the trunk at most every 150 um.
+
+- Clock wires are estimated with M5's resistance, since the platform's
+  default is that of M2 and M3, and clocks route on M4 to M7.
+- The tree uses LVT buffers alone (BUFx4, BUFx6f, BUFx8 and BUFx12f). Leaves
+  aim at a slew of 45 ps at the slow corner, so that the typical corner stays
+  well inside the 60 ps that sign-off allows on ASAP7.
+- The 510 clock gates (503 on ``clk``, 7 on ``axi_clk``) are sinks of the
+  tree, and their branches are balanced against the ungated leaves.
+- The SRAMs' clock pins are taken off the clock net before the tree is
+  built, because the tree builder would give them a tree of their own far
+  ahead of the registers. Afterwards each SRAM gets a BUFx6f beside its clock
+  pin, fed from the net two levels above the nearest ungated leaf. The SRAMs
+  then take their clock a little before the registers around them, which
+  helps their read paths and the 50 ps of hold that their inputs need.
+- ``axi_clk`` shares the trunk, but its tree of 211 sinks has fewer levels.
+  Delay buffers (BUFx4) go ahead of its trunk buffer until its mean arrival
+  at the slow corner is within 10 ps of the core tree's. Two were needed.
+- Once the tree stands, the constraints are read again, because the port
+  budgets count from the mean arrival at the registers. Setup is then
+  repaired at the slow corner and hold at the fast one, with 5 ps of margin.
+
+The figures of run r12 on the routed and extracted design:
+
+==============================================  ==================  ============
+figure                                          result              limit
+==============================================  ==================  ============
+latest arrival of ``clk`` at the slow corner    344.7 ps            380 ps
+mean arrival of ``clk``, slow and fast          295.8 ps, 185.7 ps
+``clk`` registers, earliest to latest (slow)    261.1 to 344.7 ps
+SRAM clock pins from the register mean (slow)   -11.9 to +7.8 ps
+``axi_clk`` mean from ``clk`` mean              -2.1 ps, +2.0 ps    30 ps
+port registers from their clock's mean          at most 16.1 ps     30 ps
+slowest clock edge at a register (slow)         47.2 ps
+slowest clock edge, typical corner (sign-off)   32.1 ps             60 ps
+clock buffers and delay cells                   2,101
+==============================================  ==================  ============
+
+Routing
+-------
+
+- Global routing must close without overflow, since the stage fails on it.
+  Setup and hold are repaired on the global routes before detailed routing
+  starts.
+- Signals route on M2 to M7. M8 and M9 carry only the supply mesh.
+- The kit's technology LEF gives no antenna rules and the library has no
+  diode. The antenna check still runs after detailed routing, and any fault
+  it finds is cured with metal bridges.
+- The ECO stage (``flow/eco.tcl``) holds a list of fixes to the routed design:
+  a new size or flavour for a cell, or a delay cell ahead of a pin for hold.
+  The nets whose pins change are routed again. The list is empty for now.
+- The final stage fills every gap in the rows with filler cells of the
+  flavour beside it, and runs the router's design rule check and the antenna
+  check once more.
+- The GDS is streamed from the final DEF with KLayout and the platform's
+  layer map, with the cells' layouts from the platform's libraries. The SRAMs
+  have no layout and keep their LEF view. The block's pin shapes are copied
+  from the pin datatype (251) to the drawing datatype of their metal, so that
+  the metal of each pin is drawn.
+
 Checks
 ------
 
@@ -149,3 +219,10 @@ M9 only, and 16 balanced chains with lockups at every change of domain.
 global route of the placed design and fails where a layer is used above 90% in
 the rotator's region. ``scripts/check_slvt.py`` fails where SLVT cells pass
 28% of the cells.
+``scripts/check_clock_tree.py`` reads the clock arrivals that
+``flow/clock_report.tcl`` writes for a stage. It fails where any sink of
+``clk``, SRAMs included, takes its clock later than the specification's
+380 ps at the slow corner, where a register on a port's path stands more than
+30 ps from the mean arrival of its clock at either corner, and where the mean
+arrival of ``axi_clk`` is more than 30 ps from that of ``clk``. Sign-off's own
+latency figure counts registers alone.

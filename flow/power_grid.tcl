@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.4 -spacing 0.95 -pitch 2.7 -offset 0.54
 
-# The deck wants more room between V8 cuts than pdngen's default array leaves.
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+# The deck wants more room between V8 cuts than pdngen's default array leaves. The pitch also
+# gives each array an odd count of cuts a side, so that the single V8 cut of the core grid's
+# stack at the same crossing falls on a cut of the array. With an even count (0.114) it stood
+# 17 nm from two of them, which the router's check marked 8,206 times.
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.13
 
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 stripes across the whole macro; stacks join them to the M9

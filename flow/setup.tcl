@@ -43,9 +43,25 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
-proc report_stage {name} {
+# Extracted wires reach the timer through a SPEF, read for each corner.
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Placed stages are timed on estimated wires, globally routed ones on the routes' estimate and
+# routed ones on extracted wires.
+proc report_stage {name {wires placement}} {
     set reports $::build/reports
-    estimate_parasitics -placement
+    switch $wires {
+        placement { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+        extracted { read_extraction $reports/$name.spef }
+        default { error "report_stage: no wires named $wires" }
+    }
     report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} > $reports/$name.setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 20 > $reports/$name.hold.rpt
     report_design_area > $reports/$name.area.rpt

@@ -8,3 +8,6 @@ r06,before ce31282,102374,339.984 x 315.63,placed,4.1,0.0,-0.1,not run,not run,,
 r07,before ce31282,99950,339.984 x 315.63,placed,0.8,0.0,-15.1,not run,not run,,15.4,r05_outline.rst
 r08,ce31282,100703,339.984 x 315.63,placed,14.9,0.0,-14.7,0,not run,63512,16.1,r05_outline.rst
 r09,ce31282,100703,339.984 x 315.63,placed,16.4,0.0,-14.7,0,not run,63514,16.3,r05_outline.rst
+r10,ce31282,100703,339.984 x 315.63,placed (netlist proved equal to the RTL),19.5,0.0,-9.5,not run,not run,63492,17.6,r10_equivalence.rst
+r11,ce31282,100703,339.984 x 315.63,routed,17.2,0.0,1.3,0,8206,65238,10.6,r11_clock_tree_and_route.rst
+r12,ce31282,100703,339.984 x 315.63,final (filled; GDS),17.2,0.0,1.3,0,0,65238,10.6,r11_clock_tree_and_route.rst

@@ -4,10 +4,11 @@ import json
 import sys
 from pathlib import Path
 
-# Own figures of a stage's timing, with the pending key that may hold each one open.
+# Own figures of a stage's timing, and the pending key that may hold each one open
+# (the stage's name goes in front, as in placed_hold_slack).
 FIGURES = {
-    "setup_wns_ps": "placed_setup_slack",
-    "hold_wns_ps": "placed_hold_slack",
+    "setup_wns_ps": "setup_slack",
+    "hold_wns_ps": "hold_slack",
 }
 
 
@@ -29,7 +30,12 @@ def main():
     figures = json.loads(Path(args.timing_json).read_text())
     listed = pending_keys(args.pending)
     failed = False
-    for figure, key in FIGURES.items():
+    stage = figures.get("stage")
+    if not stage:
+        print(f"FAIL {args.timing_json} names no stage")
+        return 1
+    for figure, suffix in FIGURES.items():
+        key = f"{stage}_{suffix}"
         if figure not in figures:
             print(f"FAIL {args.timing_json} has no {figure}")
             failed = True

@@ -129,3 +129,32 @@ def test_slack_fails_a_stale_row(tmp_path):
     code, output = slack(tmp_path, 2.0, 1.0, ["placed_setup_slack"])
     assert code == 1
     assert "remove the row" in output
+
+
+# ROUTED DESIGN
+def test_routing_passes_a_clean_design(tmp_path):
+    clean = tmp_path / "clean.rpt"
+    clean.write_text("")
+    code, output = run("check_routing.py", CASES / "routed_small.def", clean)
+    assert code == 0, output
+    assert "0 unrouted signal nets" in output
+
+
+def test_routing_fails_markers_and_unrouted_nets(tmp_path):
+    code, output = run("check_routing.py", CASES / "routed_small.def", CASES / "router_markers.rpt")
+    assert code == 1
+    assert "1 markers, Short 1" in output
+    unrouted = variant(tmp_path, CASES / "routed_small.def", "  + ROUTED M3 ( 500 500 ) ( * 900 ) ;", "  ;")
+    clean = tmp_path / "clean.rpt"
+    clean.write_text("")
+    code, output = run("check_routing.py", unrouted, clean)
+    assert code == 1
+    assert "1 unrouted signal nets: b" in output
+
+
+def test_routing_fails_an_unread_report(tmp_path):
+    report = tmp_path / "odd.rpt"
+    report.write_text("something else\n")
+    code, output = run("check_routing.py", CASES / "routed_small.def", report)
+    assert code != 0
+    assert "unread line" in output
