@@ -13,7 +13,7 @@ export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl
 # functional mode. The chains' outputs are left out of both sides, since the RTL ties them low.
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the resolved build folder with every input one folder below.
-EQUIVALENCE_NETLIST = $(BUILD)/placed.v
+EQUIVALENCE_NETLIST = $(BUILD)/final.v
 EQUIVALENCE_LIBS = $(SLOW_LIB_FILES) $(MACRO_LIBS)
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
