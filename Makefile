@@ -141,20 +141,24 @@ test-checks:
 	python3 -m pytest -q tests/test_layout_checks.py tests/test_clock_tree.py
 
 # CONTINUOUS INTEGRATION
-# The flow runs as far as it is written, which is placement for now. Each sign-off run
+# The flow runs at full size through detailed routing, fill and the GDS. Each sign-off run
 # gets its own folder, since a run empties the folder it writes.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
 ci:
 	python3 -m pytest -q tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) place
 	$(MAKE) checks
-	python3 scripts/check_slack.py $(BUILD)/reports/placed.timing.json signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
+	$(MAKE) final gds
+	$(MAKE) check-global-route check-clock CLOCK_STAGE=final
+	python3 scripts/check_routing.py $(BUILD)/final.def $(BUILD)/reports/route.drc.rpt $(BUILD)/reports/final.drc.rpt
+	python3 scripts/check_slack.py $(BUILD)/reports/final.timing.json signoff/pending
 	$(MAKE) equivalence
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
+	@echo "ci: 11 passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # Global routing is a stage of its own, so that overflow and timing can be judged there
