@@ -192,7 +192,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect $launch_clock
-            set net [odb::dbNet_create $block scan_lockup_$chain]
+            set net [odb::dbNet_create $block scan_lockup_${chain}_q]
             [$latch findITerm Q] connect $net
             lassign [$inst getLocation] x y
             $latch setLocation $x $y
