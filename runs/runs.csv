@@ -11,3 +11,4 @@ r09,ce31282,100703,339.984 x 315.63,placed,16.4,0.0,-14.7,0,not run,63514,16.3,r
 r10,ce31282,100703,339.984 x 315.63,placed (netlist proved equal to the RTL),19.5,0.0,-9.5,not run,not run,63492,17.6,r10_equivalence.rst
 r11,ce31282,100703,339.984 x 315.63,routed,17.2,0.0,1.3,0,8206,65238,10.6,r11_clock_tree_and_route.rst
 r12,ce31282,100703,339.984 x 315.63,final (filled; GDS),17.2,0.0,1.3,0,0,65238,10.6,r11_clock_tree_and_route.rst
+r13,ce31282,100703,339.984 x 315.63,final (clean checkout through CI; GDS),17.2,0.0,1.3,0,0,65238,10.6,r13_clean_checkout.rst
