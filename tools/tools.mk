@@ -61,3 +61,18 @@ define SIMULATE_RESET_X
     echo "reset-x-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
     test $$status -eq 0 && grep -qx "11 passed, 0 failed" $(RESET_X_DIR)/reset_x.log
 endef
+
+define SIMULATE_BENCH
+@failed=0; \
+    for run in $(BENCH_RUNS); do \
+        $(SIMULATE) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) tests/core/icg_cell.sv $(BENCH_FILES) \
+            +test=$$run +period_ns=0.678 > $(BENCH_DIR)/$$run.log 2>&1; status=$$?; \
+        if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+            echo "$$run: pass"; \
+        else \
+            echo "$$run: FAIL, exit $$status"; failed=$$((failed + 1)); \
+        fi; \
+    done; \
+    echo "bench-sim: $$failed failed"; \
+    test $$failed -eq 0
+endef
