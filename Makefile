@@ -149,6 +149,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 ci:
 	python3 -m pytest -q tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	$(MAKE) bench-sim
 	$(MAKE) place
 	$(MAKE) checks
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
@@ -158,7 +159,7 @@ ci:
 	python3 scripts/check_slack.py $(BUILD)/reports/final.timing.json signoff/pending
 	$(MAKE) equivalence
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # Global routing is a stage of its own, so that overflow and timing can be judged there
@@ -212,6 +213,18 @@ scan-sim: $(SCAN_NETLIST)
 reset-x-sim:
 	@mkdir -p $(RESET_X_DIR)
 	$(SIMULATE_RESET_X)
+
+# TESTBENCH IN THE SIMULATOR
+# Every run of the testbench, as the design description lists them, in four states.
+.PHONY: bench-sim
+BENCH_DIR = $(BUILD)/bench
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_RUNS := $(patsubst +test=%,%,$(call design_field,["bench"]["plusargs"]))
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)
+	$(SIMULATE_BENCH)
 
 clean:
 	rm -rf $(BUILD)
