@@ -78,7 +78,8 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the model and check-script tests, the sign-off command's lock,
-design, bench, mutant and coverage checks, the flow at full size through
+design, bench, mutant and coverage checks, every testbench run again in
+the simulator, the flow at full size through
 detailed routing, fill and the GDS, the floorplan, scan, congestion, SLVT,
 clock-tree, routing and slack checks, the early sign-off on the placed DEF,
 the equivalence check of the routed netlist against the RTL, and the scan
