@@ -116,3 +116,19 @@ reason = "every row group of every profile keeps at least three edges (group ROM
 module = "reset_sync"
 text = ["scan_mode ? reset_n_in"]
 reason = "the scan bypass of the reset synchroniser is used only in scan, where scan_mode is 1"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches carry a scan chain from one clock domain into the next"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word addresses, so the two low address bits are not decoded"
