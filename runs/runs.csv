@@ -12,3 +12,4 @@ r10,ce31282,100703,339.984 x 315.63,placed (netlist proved equal to the RTL),19.
 r11,ce31282,100703,339.984 x 315.63,routed,17.2,0.0,1.3,0,8206,65238,10.6,r11_clock_tree_and_route.rst
 r12,ce31282,100703,339.984 x 315.63,final (filled; GDS),17.2,0.0,1.3,0,0,65238,10.6,r11_clock_tree_and_route.rst
 r13,ce31282,100703,339.984 x 315.63,final (clean checkout through CI; GDS),17.2,0.0,1.3,0,0,65238,10.6,r13_clean_checkout.rst
+r14,ce31282,100703,339.984 x 315.63,sign-off run on r13 (stopped before ir and clocks),22.7,0.0,3.4,0,231 (deck),65238,10.6,r14_first_signoff.rst
