@@ -55,6 +55,10 @@ Causes and what follows:
   The cause is not found yet. Two candidates are the scan bypass multiplexer
   after the second stage and the scan path out of the first stage.
 
+The slack figures in the table of runs are those of r12's timing checks,
+which read the same layout. This run was stopped before it wrote its own
+figures.
+
 The static IR drop still has no feed points that stand for the chip's
 bumps, so its figure would not mean much. The hand-off views are not
 written.
