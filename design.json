@@ -69,7 +69,8 @@
       "+test=axi",
       "+test=review",
       "+test=pressure",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=bypass"
     ],
     "timescale": "1ns/1ps"
   },

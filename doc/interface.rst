@@ -182,3 +182,8 @@ In ``shift`` mode the chip drives ``scan_en`` and ``scan_mode`` high and both
 clocks at 200 MHz. The chip must bypass its divide-by-2 in shift mode, so that
 ``axi_clk`` runs at the same 5 ns. There are 16 chains, ``scan_in[n]`` to
 ``scan_out[n]``. In function, ``scan_en`` and ``scan_mode`` are 0.
+
+With ``scan_mode`` at 1 each reset pin reaches its domain directly, without
+the two synchronizer flip-flops. The first transfer after a reset is then
+accepted two edges earlier than the Resets table gives (an AXI address or
+data at ``axi_clk`` edge k + 1).

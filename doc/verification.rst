@@ -158,6 +158,9 @@ lanes            256 clean codewords of profile 7 in one burst at the full   eac
                  input rate, each with one weak wrong-sign LLR that only     clean flag misses the error stops the decode too early
                  one lane sees; the slots take them in turn, so each of
                  the 128 lanes is tried in both slots
+bypass           ``scan_mode`` at 1 from before the first reset; DECODE_CFG  DECODE_CFG back at its reset value; a read held over the
+                 written, ``axi_rst_n`` pulsed, then two bursts of profiles  release taken at ``axi_clk`` edge k + 1 and not before;
+                 7 and 6                                                     every codeword bit-exact
 ===============  ==========================================================  =========================================================
 
 Resets
@@ -499,8 +502,8 @@ and limits runs were extended, and 99.8 % (1989 of 1993 lines) and 99.6 %
   columns up to 68 and 0 by default, and park addresses stay below 116, so
   every candidate address is below 138.
 * layer_scheduler.sv:672, then-arm, cannot be reached (see step_span above).
-* reset_sync.sv:17, the scan bypass, needs ``scan_mode`` at 1, which is 0
-  in function.
+* reset_sync.sv:17, the scan bypass, needed ``scan_mode`` at 1. The bypass
+  is now built from kit cells and the bypass run drives ``scan_mode`` at 1.
 
 Scan and reset checks
 ---------------------

@@ -14,6 +14,23 @@ module reset_sync (
     stages <= {stages[0], reset_n_in};
   end
 
-  assign reset_n_out = scan_mode ? reset_n_in : stages[1];
+  // BYPASS
+  // The bypass multiplexer is built from kit cells. Written as logic, synthesis merged it
+  // into the gates that the reset drives, with a redundant term that kept the pin live
+  // behind the synchronizer when scan_mode is held at 0.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stages[1]),
+    .Y  (reset_n_out)
+  );
 
 endmodule

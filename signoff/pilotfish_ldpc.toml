@@ -112,11 +112,6 @@ module = "layer_scheduler"
 text = ["step_edges < 5'd3"]
 reason = "every row group of every profile keeps at least three edges (group ROM), so the minimum span is never applied"
 
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["scan_mode ? reset_n_in"]
-reason = "the scan bypass of the reset synchroniser is used only in scan, where scan_mode is 1"
-
 # STRUCTURE
 [[allow]]
 what = "latch"

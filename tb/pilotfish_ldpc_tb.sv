@@ -939,9 +939,10 @@ module pilotfish_ldpc_tb;
   endtask
 
   // the rising edge of axi_rst_n is placed so that edge k is the next rising
-  // edge of axi_clk; the channels held valid must be taken at k + 3 and not before
+  // edge of axi_clk; the channels held valid must be taken at k + accept_edge
+  // and not before
   task automatic axi_reset_release(input bit write, input logic [11:0] address, input logic [31:0] value,
-                                   output logic [31:0] read_value);
+                                   output logic [31:0] read_value, input int accept_edge = 3);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
     axi_lock.get(1);
@@ -968,11 +969,11 @@ module pilotfish_ldpc_tb;
       @(posedge axi_clk);
       taken_address = write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
       taken_data = write && s_axi_wvalid && s_axi_wready;
-      if (edge_index < 3 && (taken_address || taken_data))
+      if (edge_index < accept_edge && (taken_address || taken_data))
         fail($sformatf("AXI %s taken at axi_clk edge k + %0d after axi_rst_n", write ? "write" : "read", edge_index));
-      if (edge_index == 3 && !(taken_address && (taken_data || !write)))
-        fail($sformatf("AXI %s not taken at axi_clk edge k + 3 (address %b, data %b)", write ? "write" : "read",
-                       taken_address, taken_data));
+      if (edge_index == accept_edge && !(taken_address && (taken_data || !write)))
+        fail($sformatf("AXI %s not taken at axi_clk edge k + %0d (address %b, data %b)", write ? "write" : "read",
+                       accept_edge, taken_address, taken_data));
       address_done |= taken_address;
       data_done |= taken_data;
       @(negedge clk);
@@ -1333,6 +1334,21 @@ module pilotfish_ldpc_tb;
     finish_run();
   endtask
 
+  // RUN: BYPASS
+  // scan_mode is 1 from before the first reset, so each reset pin reaches its
+  // domain without the synchronizer's two edges
+  task automatic run_bypass();
+    logic [31:0] value;
+    axi_write(REG_DECODE_CFG, 32'h0000_E005);
+    axi_reset_enter();
+    axi_reset_release(1'b0, REG_DECODE_CFG, 0, value, 1);
+    if (value !== DECODE_CFG_RESET)
+      fail($sformatf("DECODE_CFG read at k + 1 after axi_rst_n in scan mode is %08h, expected %08h",
+                     value, DECODE_CFG_RESET));
+    start_stimulus();
+    finish_run();
+  endtask
+
   // RUN: GENERIC
   task automatic run_generic();
     start_stimulus();
@@ -1359,9 +1375,11 @@ module pilotfish_ldpc_tb;
       "review": watchdog_cycles = 45000;
       "pressure": watchdog_cycles = 40000;
       "lanes": watchdog_cycles = 150000;
+      "bypass": watchdog_cycles = 10000;
       default: watchdog_cycles = 10000;
     endcase
 
+    scan_mode = test_name == "bypass";
     reset_both();
     case (test_name)
       "workload": run_workload();
@@ -1378,6 +1396,7 @@ module pilotfish_ldpc_tb;
         run_generic();
       end
       "limits": run_limits();
+      "bypass": run_bypass();
       "hard_line_rate", "pressure", "lanes": run_generic();
       default: begin
         fail($sformatf("unknown test %s", test_name));

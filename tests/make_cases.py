@@ -667,6 +667,16 @@ def axi():
     return run
 
 
+# RUN: BYPASS
+def bypass():
+    run = Run("bypass", 12)
+    for profile in (7, 6):
+        check_found(run.burst(profile, [run.channel_codeword(profile) for _ in range(2)]), f"bypass profile {profile}")
+    run.stim.drain(len(run.entries))
+    run.stim.read(ID, 0x50464C44)
+    return run
+
+
 # RUN: REVIEW
 def weak_parity_codeword(run):
     """Clean codeword with weak wrong-sign LLRs on parity columns 58 to 61,
@@ -904,7 +914,7 @@ def replay(directory, name):
 
 # runs whose expectations follow from the stimulus alone, without resets
 SELF_CHECKED = ("workload", "profiles", "framing", "stall", "limits", "hard_line_rate", "axi", "review", "pressure",
-                "lanes")
+                "lanes", "bypass")
 
 
 RUNS = {
@@ -919,6 +929,7 @@ RUNS = {
     "review": review,
     "pressure": pressure,
     "lanes": lanes,
+    "bypass": bypass,
 }
 
 

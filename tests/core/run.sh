@@ -6,7 +6,7 @@ python3 tests/core/make_vectors.py "$BUILD/vectors.hex"
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module decode_core_tb \
     --Mdir "$BUILD/obj" -o decode_core_tb \
     rtl/pilotfish_pkg.sv rtl/edge_rom.sv rtl/group_rom.sv \
-    models/fakeram7_64x256.sv models/fakeram7_256x256.sv tests/core/icg_cell.sv \
+    models/fakeram7_64x256.sv models/fakeram7_256x256.sv tests/core/kit_cells.sv \
     rtl/sram_256x256.sv rtl/sram_64x256.sv rtl/clock_gate.sv rtl/rotator.sv rtl/node_lane.sv \
     rtl/app_memory.sv rtl/vc_buffer.sv rtl/check_memory.sv rtl/layer_scheduler.sv rtl/decode_core.sv \
     tests/core/decode_core_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }

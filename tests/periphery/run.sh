@@ -6,7 +6,7 @@ BUILD=${BUILD:-build/periphery}
 RTL=${RTL:-rtl}
 PKG=${PKG:-rtl/pilotfish_pkg.sv}
 SRAM=${SRAM:-"rtl/sram_256x256.sv models/fakeram7_256x256.sv"}
-GATE=${GATE:-"rtl/clock_gate.sv tests/core/icg_cell.sv"}
+GATE=${GATE:-"rtl/clock_gate.sv tests/core/kit_cells.sv"}
 BENCHES=${*:-"frontend assembler formatter axi_regs"}
 
 sources() {
