@@ -55,7 +55,7 @@ endef
 
 define SIMULATE_RESET_X
 @start=$$(date +%s); \
-    $(SIMULATE) --top reset_x_tb $(RTL_FILES) $(MACRO_MODELS) tests/core/icg_cell.sv tests/reset_x/reset_x_tb.sv \
+    $(SIMULATE) --top reset_x_tb $(RTL_FILES) $(MACRO_MODELS) tests/core/kit_cells.sv tests/reset_x/reset_x_tb.sv \
         > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; \
     grep -E ": (pass|FAIL)$$|is [xz]$$|passed" $(RESET_X_DIR)/reset_x.log; \
     echo "reset-x-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -65,7 +65,7 @@ endef
 define SIMULATE_BENCH
 @failed=0; \
     for run in $(BENCH_RUNS); do \
-        $(SIMULATE) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) tests/core/icg_cell.sv $(BENCH_FILES) \
+        $(SIMULATE) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) tests/core/kit_cells.sv $(BENCH_FILES) \
             +test=$$run +period_ns=0.678 > $(BENCH_DIR)/$$run.log 2>&1; status=$$?; \
         if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
             echo "$$run: pass"; \
