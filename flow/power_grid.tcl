@@ -30,9 +30,10 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.13
 
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 stripes across the whole macro; stacks join them to the M9
-# straps that pass over.
+# straps that pass over. pdngen's default array puts the two V6 cuts of a stack 34 nm apart
+# where the deck wants 45 nm, so the cut pitch is set here.
 define_pdn_grid -name sram -macro -cells {fakeram7_.*} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2
+add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.34 0.08}
 
 pdngen
 check_power_grid -net VDD
