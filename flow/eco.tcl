@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 # FIXES
 # Each entry changes the routed design in one place: {resize INSTANCE MASTER} gives a cell
 # another size or flavour, {delay PIN MASTER} puts a delay cell ahead of a load pin for hold.
-# The list is empty while the routed design needs no fix.
-set fixes {}
+# Hold into the check memory's write data missed by 0.06 ps at FF after routing (RTL of the
+# kit-cell reset bypass), so one buffer goes ahead of that pin.
+set fixes {
+    {delay {u_core.u_check.u_bank_b_1.u_macro/wd_in[64]} BUFx2_ASAP7_75t_L}
+}
 
 # A net whose pins change or move loses its wires and is routed again.
 set touched {}
