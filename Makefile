@@ -191,9 +191,34 @@ check-clock: $(BUILD)/reports/$(CLOCK_STAGE).clock.tsv
 check-global-route: $(BUILD)/global_route.odb
 	python3 scripts/check_congestion.py $(BUILD)/reports/global_route.congestion.rpt $(BUILD)/global_route.def
 
-# LATER STAGES
-views signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2; exit 1
+# HAND-OFF VIEWS
+# The abstract and a timing view for each corner, each corner in a session of its own.
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+VIEW_FILES = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).func.sdc $(TOP).shift.sdc
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(addprefix $(BUILD)/views/,$(VIEW_FILES))
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
+$(BUILD)/views/$(TOP).v: $(BUILD)/final.v
+$(BUILD)/views/$(TOP).spef: $(BUILD)/final.odb
+$(BUILD)/views/$(TOP).func.sdc: constraints/$(TOP).func.sdc
+$(BUILD)/views/$(TOP).shift.sdc: constraints/$(TOP).shift.sdc
+$(addprefix $(BUILD)/views/,$(VIEW_FILES)):
+	@mkdir -p $(@D)
+	cp $(if $(filter %.spef,$@),$(BUILD)/reports/final.spef,$<) $@
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb $(SDC_FILE) flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+
+# SIGN-OFF
+# Every check of the sign-off command on the final layout, in a folder of its own.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 # SCAN AND RESET CHECKS
 # The shift simulation runs the flow's last netlist on cell models written from the slow
