@@ -1,4 +1,4 @@
-include = "signoff/pilotfish_ldpc.limits.toml"
+include = ["signoff/pilotfish_ldpc.limits.toml", "signoff/pilotfish_ldpc.feeds.toml"]
 design = "design.json"
 patience = 3
 # axi_clk is clk divided by 2 in the chip, with rising edges aligned
@@ -6,7 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
