@@ -130,12 +130,12 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/synth.v
 
 # PICTURES
 # OpenROAD draws the placed DEF, which it can read where the router's database is not.
-picture: $(BUILD)/placed.png
+picture: $(BUILD)/placed.png $(BUILD)/final.png
 
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
-	convert $(BUILD)/placed_full.png -resize 640x640 -colors 32 $@
+$(BUILD)/placed.png $(BUILD)/final.png: $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$(BUILD)/$*_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/$*.picture.log 2>&1 || { tail -20 $(LOGS)/$*.picture.log; exit 1; }
+	convert $(BUILD)/$*_full.png -resize 640x640 -colors 32 $@
 
 test-checks:
 	python3 -m pytest -q tests/test_layout_checks.py tests/test_clock_tree.py
@@ -159,7 +159,9 @@ ci:
 	python3 scripts/check_slack.py $(BUILD)/reports/final.timing.json signoff/pending
 	$(MAKE) equivalence
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) reset-x-sim
+	$(MAKE) views
+	@echo "ci: 14 passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # Global routing is a stage of its own, so that overflow and timing can be judged there
