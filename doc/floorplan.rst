@@ -115,14 +115,24 @@ M9           straps 1.6 um wide, every 10.8 um per net; the block's supply pins
   the row height, VDD on odd ones), so the other net's stacks pass 0.27 um
   away from it.
 - The macros' M4 supply stripes join the M9 straps that pass over them through
-  stacks of at most two cuts.
+  stacks of at most two cuts, at a cut pitch of 0.34 by 0.08 um. pdngen's
+  default array put the two V6 cuts 34 nm apart, where the deck wants 45 nm
+  (231 markers in the sign-off DRC of run r14).
 - M8 to M9 vias stand at a cut pitch of 0.13 um, which the deck's V8 spacing
   needs. The pitch gives each array an odd count of cuts a side, so that the
   single V8 cut of a rail's stack at the same crossing coincides with one of
   the array's cuts. At 0.114 um it stood 17 nm from two of them, and the
   router's check marked 8,206 cut spacing faults (run r11).
 
-The static IR drop has not been analysed yet.
+Feed points
+-----------
+
+The chip feeds the block from a checkerboard of supply bumps at a 50 um pitch
+over it, with 16 um pads, 18 bumps a rail. Each pad feeds the M9 straps of its
+own net that lie under it, at points 4 um apart along the strap, so each rail
+has 120 feed points. ``scripts/feed_points.py`` writes them into the sign-off
+configuration (``signoff/pilotfish_ldpc.feeds.toml``) from the die size, the
+bump plan and the strap pitch.
 
 Scan chains
 -----------
@@ -197,7 +207,9 @@ Routing
   it finds is cured with metal bridges.
 - The ECO stage (``flow/eco.tcl``) holds a list of fixes to the routed design:
   a new size or flavour for a cell, or a delay cell ahead of a pin for hold.
-  The nets whose pins change are routed again. The list is empty for now.
+  The nets whose pins change are routed again. It holds one fix: a BUFx2
+  ahead of one write-data pin of a check memory, whose hold missed by
+  0.06 ps at FF after routing (run r15).
 - The final stage fills every gap in the rows with filler cells of the
   flavour beside it, and runs the router's design rule check and the antenna
   check once more.
