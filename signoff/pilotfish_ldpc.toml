@@ -86,12 +86,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins of the two clock domains, each released through its own two-stage reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronisers, so the chip's test controller drives the resets directly"
-
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "burst_frontend"
