@@ -564,7 +564,7 @@ legal values are 64 and 128. The first full synthesis gave 99,950 cells at
 rotator and write path, about 72,000 cells) halves, so about 64,000 cells
 are expected, but the throughput halves too, to about 3,000 cycles per
 codeword, and misses the specification's 2048. We keep 128 and record the
-count. The 64-lane memory map (276 words of 384 bits) is not specified,
+count. The frozen RTL (commit 2943005) synthesizes to 100,276 cells. The 64-lane memory map (276 words of 384 bits) is not specified,
 because 64 lanes are not used.
 
 Floorplan and clocking
@@ -578,6 +578,19 @@ APP and VC macros in facing pairs with 44.2 um pin channels (35 um needed
 for about 1,580 signals). The band of 92.8 um holds the rotator next to the
 north row and the lanes below it. The south row holds the input buffer pair
 by the LLR pins and the two check-memory pairs under their lanes.
+
+The outline was fixed at RTL freeze. The die is the core, because the
+macros stand flush with its edges.
+
+==============================  ================
+quantity                        value
+==============================  ================
+die and core width              339.984 um
+die and core height             315.630 um
+die and core area               107,309 um2
+aspect (width over height)      1.08
+utilization at the floorplan    55.6% (RTL of 2943005)
+==============================  ================
 
 Both clocks enter at the middle of the north edge. Clock gates sit per
 slot and per register group, with the test enable on ``scan_en``. The core

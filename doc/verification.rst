@@ -431,6 +431,13 @@ layer_scheduler.sv:324     take_parity   the state term is left out             
   after its last read set ``parity_issue_done``. ``take_parity`` is 0 in that
   cycle either way.
 
+Once the reset bypass was built from kit cells, the default draw also took
+the bypass input of the AXI reset synchronizer (reset_sync.sv:28, pin A2 of
+the AO22 stuck at 0). It survived, because no run drove ``scan_mode`` high.
+The bypass run now does, and fails on that mutant at its first AXI write. In
+the sign-off run r16 the default draw left only the four equivalent
+survivors of the table above.
+
 A second draw (seed 2) left six survivors. The lanes run was added for one
 of them, and the others are equivalent or out of reach.
 

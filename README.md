@@ -69,7 +69,14 @@ Open:
 - A whole sign-off run, IR drop with the chip's feed points, DRC and LVS of
   the GDS, power, and the hand-off views (LEF, Liberty) have not passed yet.
   The design is not signed off.
-- The RTL and the outline are not frozen.
+
+## RTL freeze
+
+The RTL is frozen at commit 2943005, the reset synchronizer's kit-cell
+bypass being the last change. The outline is fixed with it: 339.984 x
+315.630 um, die and core alike, aspect 1.08 (the specification's section
+Floorplan and clocking). Any later RTL change needs a reason from a report,
+a review finding or a failing test.
 
 ## Building and testing
 
