@@ -69,6 +69,8 @@ proc driver_of {net} {
     return ""
 }
 
+# A leaf counts only if buffers alone lead back to the clk port. A leaf of the AXI tree would
+# clock its SRAM at half the rate.
 proc ungated {net} {
     while {![llength [$net getBTerms]]} {
         set driver [driver_of $net]
@@ -77,7 +79,7 @@ proc ungated {net} {
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 1
+    return [expr {"clk" in [lmap port [$net getBTerms] {$port getName}]}]
 }
 
 set leaf_buffers {}
