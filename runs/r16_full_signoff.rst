@@ -56,3 +56,17 @@ Causes
 
 The DRC deck ran on 218 of the die's 1,088 windows, as the command samples
 them. The faults check had no entry to run.
+
+Second run (r17)
+----------------
+
+r17 ran every check again (6 jobs, 3 hours 10 minutes) on the same layout,
+after the shift-mode crossing entry was removed. Crossings passed (3 of 3
+items), every figure of ``runs/signoff.csv`` came out the same, and the
+verdict was::
+
+   SIGNOFF FAIL pilotfish_ldpc (not signed off): 27 passed; failed: ir
+
+The run started before the IR miss was entered in ``signoff/pending``, so
+it still counts as a failure there. With that row, only the IR check is
+open. No run has yet shown the row taking effect.

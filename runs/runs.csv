@@ -15,3 +15,4 @@ r13,ce31282,100703,339.984 x 315.63,final (clean checkout through CI; GDS),17.2,
 r14,ce31282,100703,339.984 x 315.63,sign-off run on r13 (stopped before ir and clocks),22.7,0.0,3.4,0,231 (deck),65238,10.6,r14_first_signoff.rst
 r15,2943005,100276,339.984 x 315.63,final (ECO buffer; GDS; views),20.5,0.0,2.4,0,0,65389,15.2,r15_reset_bypass.rst
 r16,2943005,100276,339.984 x 315.63,sign-off run on r15 (whole; FAIL: crossings entry; ir),16.9,0.0,3.2,0,0 (deck),65389,15.2,r16_full_signoff.rst
+r17,2943005,100276,339.984 x 315.63,sign-off run on r15 (whole; FAIL: ir only),16.9,0.0,3.2,0,0 (deck),65389,15.2,r16_full_signoff.rst

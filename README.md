@@ -80,8 +80,10 @@ Open:
   specification's figures, which the limits file adds to each instance, so
   the analysis carries 75 mW more than the specification states.
 - The first whole sign-off run (r16) gave SIGNOFF FAIL: 26 checks passed,
-  and crossings and ir failed. The crossings entry that failed is gone and
-  the check passes alone. The design is not signed off.
+  and crossings and ir failed. The crossings entry that failed is gone. The
+  second whole run (r17) passed 27 checks and failed only ir, which it read
+  before the IR row stood in the pending list. The design is not signed
+  off.
 
 ## RTL freeze
 
