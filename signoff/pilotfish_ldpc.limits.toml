@@ -10,8 +10,12 @@ top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # power straps on M8 and M9
 
 [power]
-macro_mw.fakeram7_256x256 = 5.0    # memory power figure for IR
-macro_mw.fakeram7_64x256 = 2.5
+# The sign-off power adds these figures to each SRAM's Liberty power, which is about 4.15 mW
+# at the workload for either size (clock-pin energy). Together they give the 5 mW per 256x256
+# that the memory power figure for IR states. The 64x256 Liberty power alone is above its
+# 2.5 mW figure, so it gets nothing more and stays above the figure.
+macro_mw.fakeram7_256x256 = 0.85
+macro_mw.fakeram7_64x256 = 0.0
 
 # CLOCKS
 [[timing.clock]]
@@ -60,3 +64,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 2048                         # sustained workload, full-length codeword equivalents
+
+# OUTLINE
+# Frozen at RTL freeze: 339.984 x 315.630 um, from the 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 107300
+max = 107310
