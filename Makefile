@@ -12,7 +12,7 @@ export TOP RTL_FILES RTL_INCLUDES SDC_FILE SIGNOFF_SDC_DIR THREADS BUILD SYNTH_D
 export SYNTH_LIBS SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export DONT_USE_CELLS LAYOUT_DONT_USE TAP_CELL PLATFORM_DIR
 
-.PHONY: all ci synth floorplan place picture checks check-floorplan check-slvt check-congestion check-clock check-global-route test-checks equivalence cts global-route route eco final gds views signoff clean FORCE
+.PHONY: ir regrid all ci synth floorplan place picture checks check-floorplan check-slvt check-congestion check-clock check-global-route test-checks equivalence cts global-route route eco final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,22 +146,43 @@ test-checks:
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
+# Each step is a target of its own. The run stops at the first failing step and counts the
+# steps that ran.
+CI_STEPS = ci-tests ci-function bench-sim place checks ci-early ci-layout check-global-route ci-clock \
+    ci-routing ci-slack equivalence ci-scan reset-x-sim views
+
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+.PHONY: ci-tests ci-function ci-early ci-layout ci-clock ci-routing ci-slack ci-scan
+ci-tests:
 	python3 -m pytest -q tests
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
-	$(MAKE) bench-sim
-	$(MAKE) place
-	$(MAKE) checks
+
+ci-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
-	$(MAKE) final gds
-	$(MAKE) check-global-route check-clock CLOCK_STAGE=final
+
+ci-layout: final gds
+
+ci-clock:
+	$(MAKE) check-clock CLOCK_STAGE=final
+
+ci-routing: $(BUILD)/final.odb
 	python3 scripts/check_routing.py $(BUILD)/final.def $(BUILD)/reports/route.drc.rpt $(BUILD)/reports/final.drc.rpt
+
+ci-slack: $(BUILD)/final.odb
 	python3 scripts/check_slack.py $(BUILD)/reports/final.timing.json signoff/pending
-	$(MAKE) equivalence
+
+ci-scan: $(BUILD)/final.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
-	$(MAKE) reset-x-sim
-	$(MAKE) views
-	@echo "ci: 14 passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # Global routing is a stage of its own, so that overflow and timing can be judged there
@@ -216,6 +237,33 @@ $(addprefix $(BUILD)/views/,$(VIEW_FILES)):
 $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb $(SDC_FILE) flow/views.tcl
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 	    || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+
+# STATIC IR DROP
+# The flow's own drop analysis of a layout, at the sign-off feed points and on the workload
+# power of a sign-off power report. A trial grid is laid on an existing layout by the
+# regrid target, so that it can be judged before the layout is rebuilt.
+IR_DEF ?= $(BUILD)/final.def
+IR_POWER ?= $(SIGNOFF_OUT)/full/power/instances.tsv
+IR_OUT ?= $(BUILD)/ir
+IR_FEEDS ?= signoff/$(TOP).feeds.toml
+
+ir:
+	@test -f $(IR_POWER) || { echo "ir: no power report at $(IR_POWER)" >&2; exit 1; }
+	@mkdir -p $(IR_OUT)
+	IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_FEEDS) \
+	    IR_LIMITS=signoff/$(TOP).limits.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/ir.tcl > $(IR_OUT)/ir.log 2>&1 || { tail -30 $(IR_OUT)/ir.log; exit 1; }
+	@grep "^ir:" $(IR_OUT)/ir.log
+	python3 scripts/ir_summary.py $(IR_OUT) $(IR_DEF)
+
+REGRID_IN ?= $(BUILD)/final.def
+REGRID_OUT ?= $(BUILD)/regrid.def
+
+regrid:
+	@mkdir -p $(dir $(REGRID_OUT))
+	REGRID_IN=$(REGRID_IN) REGRID_OUT=$(REGRID_OUT) $(LAYOUT) -log $(REGRID_OUT).log flow/regrid.tcl > /dev/null \
+	    || { tail -30 $(REGRID_OUT).log; exit 1; }
+	@grep -c "PDN-0195" $(REGRID_OUT).log || true
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, in a folder of its own.
