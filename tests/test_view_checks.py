@@ -25,6 +25,10 @@ def compare(model=CASES / "model.lib", flat=CASES / "ports.tsv"):
     return run("compare_timing_model.py", model, flat, "--cell", "block", "--tolerance", "2.0", "--corner", "SS")
 
 
+def abstract(lef=CASES / "block.lef", def_file=CASES / "block.def"):
+    return run("check_abstract.py", lef, def_file, "--technology", CASES / "technology.lef", "--supply-layer", "M9")
+
+
 # TIMING MODEL AGAINST FLAT TIMING
 # The case's model has one arc (hold of data_in, data falling) 5 ps above its flat figure.
 def test_model_fails_on_the_changed_arc():
@@ -67,3 +71,57 @@ def test_model_check_cannot_run_without_a_table(tmp_path):
     code, output = compare(flat=tmp_path / "missing.tsv")
     assert code == 1
     assert "FAIL timing model check can't run" in output
+
+
+# ABSTRACT AGAINST THE LAYOUT
+def test_abstract_passes_the_case():
+    code, output = abstract()
+    assert code == 0, output
+    assert "4 signal pins, M9 straps as supply pins: VDD 2, VSS 1, signal layers M1 M2 M3 M4 M5, 0 faults" in output
+
+
+def test_abstract_fails_on_a_moved_pin(tmp_path):
+    lef = variant(tmp_path, CASES / "block.lef", "RECT 0 5.988 0.084 6.012", "RECT 0 6.988 0.084 7.012")
+    code, output = abstract(lef)
+    assert code == 1
+    assert ("FAIL pin data_in: LEF M4 (0.000, 6.988, 0.084, 7.012) on the west edge at 7.000 um, "
+            "DEF M4 (0.000, 5.988, 0.084, 6.012) on the west edge at 6.000 um") in output
+    assert output.count("FAIL") == 1
+
+
+def test_abstract_fails_without_supply_pins(tmp_path):
+    lef = variant(tmp_path, CASES / "block.lef", "  PIN VSS\n", "  PIN VSS_UNUSED\n")
+    lef = variant(tmp_path, lef, "  END VSS\n", "  END VSS_UNUSED\n")
+    code, output = abstract(lef)
+    assert code == 1
+    assert "FAIL the LEF carries no supply pin VSS" in output
+
+
+def test_abstract_fails_on_a_strap_that_is_not_a_pin(tmp_path):
+    lef = variant(tmp_path, CASES / "block.lef", "        RECT 14.6 0 15.4 16 ;\n", "")
+    code, output = abstract(lef)
+    assert code == 1
+    assert "FAIL supply pin VDD: 1 of its 2 straps on M9 are not pins in the LEF, first at x 15.000 um" in output
+
+
+def test_abstract_fails_on_an_open_routing_layer(tmp_path):
+    lef = variant(tmp_path, CASES / "block.lef", "    LAYER M3 ;\n      RECT 0 0 20 16 ;\n", "    LAYER M3 ;\n      RECT 0 0 20 8 ;\n")
+    code, output = abstract(lef)
+    assert code == 1
+    assert "FAIL obstruction on M3 leaves 160.000 um2 of the outline open (50.00%)" in output
+
+
+def test_abstract_fails_on_another_outline(tmp_path):
+    lef = variant(tmp_path, CASES / "block.lef", "SIZE 20 BY 16 ;", "SIZE 20 BY 16.5 ;")
+    code, output = abstract(lef)
+    assert code == 1
+    assert "FAIL outline: LEF 20.000 x 16.500 um, DEF 20.000 x 16.000 um" in output
+
+
+# PIN TABLE
+def test_pin_table_orders_each_edge():
+    code, output = run("pin_table.py", CASES / "block.def", "--source", "block.def")
+    assert code == 0, output
+    assert "The outline is 20.000 um wide and 16.000 um high" in output
+    assert "``data_out``  output     east   M4     6.000          1" in output
+    assert "``VDD``  inout      2 on M9     1 on M8, 2 on M9" in output
