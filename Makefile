@@ -194,28 +194,68 @@ check-global-route: $(BUILD)/global_route.odb
 	python3 scripts/check_congestion.py $(BUILD)/reports/global_route.congestion.rpt $(BUILD)/global_route.def
 
 # HAND-OFF VIEWS
-# The abstract and a timing view for each corner, each corner in a session of its own.
+# The abstract, and a timing view and a SPEF for each corner, each corner in a session of its own.
 VIEW_CORNERS = slow typical fast
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 
-VIEW_FILES = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).func.sdc $(TOP).shift.sdc
+VIEW_FILES = $(TOP).gds $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(addprefix $(BUILD)/views/,$(VIEW_FILES))
 
 $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
 $(BUILD)/views/$(TOP).v: $(BUILD)/final.v
-$(BUILD)/views/$(TOP).spef: $(BUILD)/final.odb
 $(BUILD)/views/$(TOP).func.sdc: constraints/$(TOP).func.sdc
 $(BUILD)/views/$(TOP).shift.sdc: constraints/$(TOP).shift.sdc
 $(addprefix $(BUILD)/views/,$(VIEW_FILES)):
 	@mkdir -p $(@D)
-	cp $(if $(filter %.spef,$@),$(BUILD)/reports/final.spef,$<) $@
+	cp $< $@
 
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb $(SDC_FILE) flow/views.tcl
+$(BUILD)/views/$(TOP)_%.lib $(BUILD)/views/$(TOP)_%.spef: $(BUILD)/final.odb $(SDC_FILE) flow/views.tcl
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 	    || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+
+# VIEW CHECKS
+# The timing models at SS and FF are held to flat timing of the routed netlist with the SPEF
+# that each model was written from, and the abstract to the final DEF. Every path can be given
+# on the command line, so the checks also run on a layout built elsewhere. The flat timing
+# runs every time, since it checks the layout as it stands.
+.PHONY: view-checks pin-table
+view-checks: views
+
+VIEW_CHECK_DIR ?= $(BUILD)/view_checks
+VIEW_CHECK_CORNERS = slow fast
+VIEW_CORNER_NAME_slow = SS
+VIEW_CORNER_NAME_fast = FF
+VIEW_CHECK_THREADS = 4
+VIEW_TOLERANCE_PS = 2.0
+VIEW_DIR ?= $(BUILD)/views
+VIEW_NETLIST ?= $(BUILD)/final.v
+VIEW_DEF ?= $(BUILD)/final.def
+VIEW_SPEF ?= $(VIEW_DIR)/$(TOP)_CORNER.spef
+
+define check_timing_model
+{ PORT_TIMING_LIBS="$(VIEW_LIBS_$(1))" PORT_TIMING_NETLIST=$(VIEW_NETLIST) PORT_TIMING_SPEF=$(subst CORNER,$(1),$(VIEW_SPEF)) \
+    PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/$(1).ports.tsv sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/port_timing.tcl \
+    > $(VIEW_CHECK_DIR)/$(1).ports.log 2>&1; \
+    python3 scripts/compare_timing_model.py $(VIEW_DIR)/$(TOP)_$(1).lib $(VIEW_CHECK_DIR)/$(1).ports.tsv \
+    --cell $(TOP) --corner $(VIEW_CORNER_NAME_$(1)) --tolerance $(VIEW_TOLERANCE_PS) || status=1; };
+endef
+
+view-checks:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call check_timing_model,$(corner))) \
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef $(VIEW_DEF) --technology $(TECH_LEF) \
+	    --supply-layer $(VIEW_SUPPLY_LAYER) || status=1; \
+	exit $$status
+
+VIEW_SUPPLY_LAYER = M9
+
+# The pin table in the integration notes is written from the final DEF.
+pin-table:
+	python3 scripts/pin_table.py $(VIEW_DEF) --source build/flow/final.def --update doc/integration.rst
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, in a folder of its own.

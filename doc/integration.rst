@@ -77,7 +77,9 @@ file                               content
 ``pilotfish_ldpc_typical.lib``     timing model at TT
 ``pilotfish_ldpc_fast.lib``        timing model at FF
 ``pilotfish_ldpc.v``               routed netlist without taps and fill
-``pilotfish_ldpc.spef``            extracted parasitics of the routed design
+``pilotfish_ldpc_slow.spef``       extracted parasitics, with the SS model
+``pilotfish_ldpc_typical.spef``    extracted parasitics, with the TT model
+``pilotfish_ldpc_fast.spef``       extracted parasitics, with the FF model
 ``pilotfish_ldpc.func.sdc``        functional constraints
 ``pilotfish_ldpc.shift.sdc``       scan-shift constraints
 =================================  ==========================================
@@ -87,3 +89,429 @@ libraries, and from the functional constraints without the inputs' driving
 cell, which the model would otherwise add to every arc. The models are of
 functional mode (``scan_en`` and ``scan_mode`` at 0). The views are not
 signed off until the sign-off run passes.
+
+Each corner's session also extracts the routed wires and writes the SPEF
+that its model was timed with. ASAP7's extraction rules hold a single
+process model, so the three SPEF files carry the same resistance and
+capacitance; the corners differ only in the cells' Liberty.
+
+Checking the views
+------------------
+
+``make view-checks`` holds the views to the layout they were written from,
+and fails on any fault below. It needs the views, so ``make signoff`` should
+run it once ``make views`` has written them, beside the sign-off command.
+
+The timing models at SS and FF are compared arc by arc with flat timing of
+the routed netlist. ``flow/port_timing.tcl`` times the netlist in OpenSTA
+with the corner's cell Liberty, the SRAM Liberty, the corner's SPEF and the
+functional constraints without the driving cell, as the model's session
+reads them. For each input it takes the setup figure (data delay from the
+port, less the capture clock's latency, plus the setup margin, worst over
+all registers) and the hold figure (latency less data delay plus the hold
+margin), for each data edge. For each output it takes the clock-to-output
+delay, min and max, rise and fall. ``scripts/compare_timing_model.py`` looks
+each arc up in the model at the flat run's slews and load and fails where
+the two differ by more than the tolerance, where an arc is in one and not in
+the other, or where an input reaches an output without a register.
+
+The model's clock-to-output arcs carry no on-chip variation. They are the
+flat delays divided by 1.05 (max) or 0.95 (min), because the top's timer
+derates the model's delay arcs as it does every cell delay. The comparison
+therefore multiplies them by the constraints' cell derates. Setup and hold
+arcs already include the derates, as a timer does not derate checks.
+
+The tolerance is 2 ps. It is derived as follows:
+
+- Slews. Without the driving cell and with no input transition set, every
+  input and clock port has a slew of 0 ps in both runs. That is the first
+  breakpoint of every model table, so setup and hold are read without
+  interpolation.
+- Load. Clock-to-output is read at the output pin's own capacitance (the
+  port's wire) plus the constraints' 10 fF, 12.61 fF for ``out_last``. The
+  nearest breakpoints are 11.52 and 46.08 fF, and on ``out_last`` the slopes
+  of the neighbouring segments are 2.85 and 2.71 ps/fF. The straight line
+  between two breakpoints then misses the curve by at most
+  f''(x - x0)(x1 - x)/2, about 0.12 ps. We allow 0.2 ps for every output.
+- Rounding. The model gives two decimals, 0.005 ps, or 0.01 ps once derated.
+- Timers. The models are written by the router's timer and the flat figures
+  come from OpenSTA, with the same Liberty, netlist and SPEF. On the paths
+  we compared they agree to about 0.5 ps a path at SS (the worst setup slack
+  of ``clk`` is 22.17 and 22.58 ps, the AXI capture clock's latency 278.94
+  and 278.84 ps), and clock-to-output agrees to within about 1 ps.
+
+These add up to about 1.2 ps. We round up to 2 ps, a quarter of the hold
+uncertainty, so that an error the check lets pass is covered by the
+uncertainty that the top applies anyway.
+
+On the routed design of run r15 the check compared 1,208 arcs at each
+corner, in about five minutes a corner, and failed:
+
+======  ==========================  ===========================  ======
+corner  worst difference            arc                          faults
+======  ==========================  ===========================  ======
+SS      +10.55 ps (207.63, 197.08)  ``s_axi_araddr[10]`` setup   6
+FF      +6.61 ps (69.51, 62.90)     ``s_axi_araddr[10]`` setup   9
+======  ==========================  ===========================  ======
+
+Every fault is a setup or hold arc of ``s_axi_araddr``, ``out_ready`` or
+``out_status_ready``, and in every one the model asks for more than flat
+timing does. On the worst path the router's timer gives the AO332x1 gate
+``_110841_`` 114.91 ps where OpenSTA gives 104.62 ps, at the same input slew
+(98.6 ps) and load (9.77 fF). All other arcs agree within 1.02 ps at SS and
+0.58 ps at FF, and half of the setup and hold arcs within 0.1 ps.
+
+The LEF abstract is compared with the final DEF and the technology LEF by
+``scripts/check_abstract.py``. It checks the outline size and origin, each
+signal pin's name, direction, layer, edge and exact shape against the DEF's
+``PINS``, that ``VDD`` and ``VSS`` are pins carrying every M9 strap of their
+net, and that the obstructions cover the whole outline, apart from the pins,
+on every routing layer that the signal nets use. On run r15 it passes: the
+LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS`` carry all 31
+and 32 of their M9 straps.
+
+.. pin table begin
+
+Pin table
+---------
+
+This section is written by ``scripts/pin_table.py`` from the final DEF (``build/flow/final.def``),
+and ``make pin-table`` writes it again. It is not edited by hand.
+
+The outline is 339.984 um wide and 315.630 um high, with its origin at
+(0.000, 0.000). Positions are pin centres along the edge.
+The west and east edges are counted from their south end upwards, and the
+north and south edges from their west end to the east, so order 1 is the
+pin nearest the south-west corner on the west and south edges, the
+north-west corner on the north edge and the south-east corner on the east edge.
+
+====================  =========  =====  =====  =============  =====
+pin                   direction  edge   layer  position (um)  order
+====================  =========  =====  =====  =============  =====
+``llr_burst_end``     input      west   M4     91.020         1
+``llr_burst_start``   input      west   M4     91.116         2
+``llr_data[0]``       input      west   M4     91.212         3
+``llr_data[10]``      input      west   M4     91.308         4
+``llr_data[11]``      input      west   M4     91.404         5
+``llr_data[12]``      input      west   M4     91.500         6
+``llr_data[13]``      input      west   M4     91.596         7
+``llr_data[14]``      input      west   M4     91.692         8
+``llr_data[15]``      input      west   M4     91.788         9
+``llr_data[16]``      input      west   M4     91.884         10
+``llr_data[17]``      input      west   M4     91.980         11
+``llr_data[18]``      input      west   M4     92.076         12
+``llr_data[19]``      input      west   M4     92.172         13
+``llr_data[1]``       input      west   M4     92.268         14
+``llr_data[20]``      input      west   M4     92.364         15
+``llr_data[21]``      input      west   M4     92.460         16
+``llr_data[22]``      input      west   M4     92.556         17
+``llr_data[24]``      input      west   M4     92.652         18
+``llr_data[25]``      input      west   M4     92.748         19
+``llr_data[26]``      input      west   M4     92.844         20
+``llr_data[27]``      input      west   M4     92.940         21
+``llr_data[28]``      input      west   M4     93.036         22
+``llr_data[29]``      input      west   M4     93.132         23
+``llr_data[2]``       input      west   M4     93.228         24
+``llr_data[30]``      input      west   M4     93.324         25
+``llr_data[31]``      input      west   M4     93.420         26
+``llr_data[33]``      input      west   M4     93.516         27
+``llr_data[34]``      input      west   M4     93.612         28
+``llr_data[35]``      input      west   M4     93.708         29
+``llr_data[36]``      input      west   M4     93.804         30
+``llr_data[32]``      input      west   M4     93.900         31
+``llr_data[37]``      input      west   M4     93.996         32
+``llr_data[38]``      input      west   M4     94.092         33
+``llr_data[39]``      input      west   M4     94.188         34
+``llr_data[3]``       input      west   M4     94.284         35
+``llr_data[40]``      input      west   M4     94.380         36
+``llr_data[41]``      input      west   M4     94.476         37
+``llr_data[42]``      input      west   M4     94.572         38
+``llr_data[43]``      input      west   M4     94.668         39
+``llr_data[44]``      input      west   M4     94.764         40
+``llr_data[45]``      input      west   M4     94.860         41
+``llr_data[46]``      input      west   M4     94.956         42
+``llr_data[47]``      input      west   M4     95.052         43
+``llr_data[48]``      input      west   M4     95.148         44
+``llr_data[23]``      input      west   M4     95.244         45
+``llr_data[49]``      input      west   M4     95.340         46
+``llr_data[4]``       input      west   M4     95.436         47
+``llr_data[50]``      input      west   M4     95.532         48
+``llr_data[51]``      input      west   M4     95.628         49
+``llr_data[52]``      input      west   M4     95.724         50
+``llr_data[53]``      input      west   M4     95.820         51
+``llr_data[54]``      input      west   M4     95.916         52
+``llr_data[55]``      input      west   M4     96.012         53
+``llr_data[56]``      input      west   M4     96.108         54
+``llr_data[57]``      input      west   M4     96.204         55
+``llr_data[58]``      input      west   M4     96.300         56
+``llr_data[59]``      input      west   M4     96.396         57
+``llr_data[5]``       input      west   M4     96.492         58
+``llr_data[60]``      input      west   M4     96.588         59
+``llr_data[61]``      input      west   M4     96.684         60
+``llr_data[62]``      input      west   M4     96.780         61
+``llr_data[63]``      input      west   M4     96.876         62
+``llr_data[6]``       input      west   M4     96.972         63
+``llr_data[7]``       input      west   M4     97.068         64
+``llr_data[8]``       input      west   M4     97.164         65
+``llr_data[9]``       input      west   M4     97.260         66
+``llr_profile[0]``    input      west   M4     97.356         67
+``llr_profile[1]``    input      west   M4     97.452         68
+``llr_profile[2]``    input      west   M4     97.548         69
+``llr_valid``         input      west   M4     97.644         70
+``scan_in[9]``        input      north  M5     152.940        1
+``scan_in[8]``        input      north  M5     153.036        2
+``scan_en``           input      north  M5     161.100        3
+``scan_out[2]``       output     north  M5     169.260        4
+``scan_out[15]``      output     north  M5     169.356        5
+``scan_out[6]``       output     north  M5     169.452        6
+``scan_out[9]``       output     north  M5     169.548        7
+``scan_out[14]``      output     north  M5     169.644        8
+``clk``               input      north  M5     169.740        9
+``scan_out[0]``       output     north  M5     169.836        10
+``scan_out[1]``       output     north  M5     169.932        11
+``scan_out[11]``      output     north  M5     170.220        12
+``scan_out[3]``       output     north  M5     170.316        13
+``scan_out[4]``       output     north  M5     170.412        14
+``scan_out[10]``      output     north  M5     170.508        15
+``scan_out[5]``       output     north  M5     170.604        16
+``scan_out[13]``      output     north  M5     170.700        17
+``scan_out[12]``      output     north  M5     170.796        18
+``scan_out[7]``       output     north  M5     170.892        19
+``axi_clk``           input      north  M5     170.988        20
+``scan_out[8]``       output     north  M5     171.084        21
+``scan_in[7]``        input      north  M5     184.428        22
+``scan_in[6]``        input      north  M5     184.524        23
+``scan_in[5]``        input      north  M5     184.620        24
+``scan_in[4]``        input      north  M5     184.716        25
+``scan_in[3]``        input      north  M5     184.812        26
+``scan_in[2]``        input      north  M5     185.964        27
+``scan_in[1]``        input      north  M5     186.060        28
+``scan_in[15]``       input      north  M5     186.156        29
+``scan_in[14]``       input      north  M5     186.252        30
+``scan_in[13]``       input      north  M5     186.348        31
+``scan_in[12]``       input      north  M5     186.444        32
+``scan_in[11]``       input      north  M5     186.540        33
+``scan_in[10]``       input      north  M5     186.636        34
+``scan_in[0]``        input      north  M5     186.732        35
+``axi_rst_n``         input      north  M5     186.828        36
+``rst_n``             input      north  M5     186.924        37
+``scan_mode``         input      north  M5     187.020        38
+``out_status_ready``  input      east   M4     93.516         1
+``out_status_valid``  output     east   M4     94.284         2
+``out_status[19]``    output     east   M4     101.676        3
+``out_status[18]``    output     east   M4     101.772        4
+``out_status[27]``    output     east   M4     103.308        5
+``out_status[25]``    output     east   M4     103.980        6
+``out_status[26]``    output     east   M4     104.172        7
+``out_status[28]``    output     east   M4     104.940        8
+``out_status[29]``    output     east   M4     105.516        9
+``out_status[22]``    output     east   M4     105.612        10
+``out_status[23]``    output     east   M4     106.572        11
+``out_status[30]``    output     east   M4     106.668        12
+``out_status[31]``    output     east   M4     107.916        13
+``out_status[21]``    output     east   M4     108.204        14
+``out_status[24]``    output     east   M4     108.780        15
+``out_status[20]``    output     east   M4     108.876        16
+``out_status[15]``    output     east   M4     108.972        17
+``out_status[11]``    output     east   M4     111.372        18
+``out_status[10]``    output     east   M4     111.564        19
+``out_status[9]``     output     east   M4     112.716        20
+``out_status[8]``     output     east   M4     113.196        21
+``out_status[16]``    output     east   M4     113.292        22
+``out_status[0]``     output     east   M4     114.444        23
+``out_status[1]``     output     east   M4     114.540        24
+``out_status[17]``    output     east   M4     115.020        25
+``out_status[2]``     output     east   M4     115.404        26
+``out_status[3]``     output     east   M4     115.788        27
+``out_status[4]``     output     east   M4     116.460        28
+``out_status[7]``     output     east   M4     117.132        29
+``out_status[13]``    output     east   M4     117.228        30
+``out_status[12]``    output     east   M4     117.324        31
+``out_status[6]``     output     east   M4     117.420        32
+``out_status[14]``    output     east   M4     117.516        33
+``out_status[5]``     output     east   M4     117.612        34
+``out_ready``         input      east   M4     125.484        35
+``out_valid``         output     east   M4     126.156        36
+``out_last``          output     east   M4     126.636        37
+``out_data[37]``      output     east   M4     167.724        38
+``out_data[13]``      output     east   M4     167.820        39
+``out_data[19]``      output     east   M4     167.916        40
+``out_data[12]``      output     east   M4     168.012        41
+``out_data[10]``      output     east   M4     168.108        42
+``out_data[16]``      output     east   M4     168.204        43
+``out_data[22]``      output     east   M4     168.300        44
+``out_data[24]``      output     east   M4     168.396        45
+``out_data[50]``      output     east   M4     168.492        46
+``out_data[1]``       output     east   M4     168.588        47
+``out_data[0]``       output     east   M4     168.684        48
+``out_data[30]``      output     east   M4     168.780        49
+``out_data[43]``      output     east   M4     168.876        50
+``out_data[25]``      output     east   M4     168.972        51
+``out_data[27]``      output     east   M4     169.068        52
+``out_data[2]``       output     east   M4     169.164        53
+``out_data[31]``      output     east   M4     169.260        54
+``out_data[15]``      output     east   M4     169.356        55
+``out_data[26]``      output     east   M4     169.452        56
+``out_data[33]``      output     east   M4     169.548        57
+``out_data[39]``      output     east   M4     169.644        58
+``out_data[18]``      output     east   M4     169.740        59
+``out_data[14]``      output     east   M4     169.836        60
+``out_data[36]``      output     east   M4     169.932        61
+``out_data[21]``      output     east   M4     170.028        62
+``out_data[32]``      output     east   M4     170.124        63
+``out_data[46]``      output     east   M4     170.220        64
+``out_data[28]``      output     east   M4     170.316        65
+``out_data[42]``      output     east   M4     170.412        66
+``out_data[63]``      output     east   M4     170.508        67
+``out_data[51]``      output     east   M4     170.604        68
+``out_data[40]``      output     east   M4     170.700        69
+``out_data[34]``      output     east   M4     170.796        70
+``out_data[45]``      output     east   M4     170.892        71
+``out_data[3]``       output     east   M4     170.988        72
+``out_data[20]``      output     east   M4     171.084        73
+``out_data[38]``      output     east   M4     171.180        74
+``out_data[29]``      output     east   M4     171.276        75
+``out_data[17]``      output     east   M4     171.372        76
+``out_data[4]``       output     east   M4     171.468        77
+``out_data[5]``       output     east   M4     171.564        78
+``out_data[48]``      output     east   M4     171.660        79
+``out_data[47]``      output     east   M4     171.756        80
+``out_data[49]``      output     east   M4     171.852        81
+``out_data[6]``       output     east   M4     171.948        82
+``out_data[58]``      output     east   M4     172.044        83
+``out_data[53]``      output     east   M4     172.140        84
+``out_data[35]``      output     east   M4     172.236        85
+``out_data[44]``      output     east   M4     172.332        86
+``out_data[56]``      output     east   M4     172.428        87
+``out_data[54]``      output     east   M4     172.524        88
+``out_data[62]``      output     east   M4     172.620        89
+``out_data[8]``       output     east   M4     172.716        90
+``out_data[60]``      output     east   M4     172.812        91
+``out_data[9]``       output     east   M4     172.908        92
+``out_data[52]``      output     east   M4     173.004        93
+``out_data[23]``      output     east   M4     173.100        94
+``out_data[57]``      output     east   M4     173.196        95
+``out_data[59]``      output     east   M4     173.292        96
+``out_data[41]``      output     east   M4     173.388        97
+``out_data[11]``      output     east   M4     173.484        98
+``out_data[61]``      output     east   M4     173.580        99
+``out_data[55]``      output     east   M4     173.676        100
+``out_data[7]``       output     east   M4     173.772        101
+``s_axi_araddr[10]``  input      south  M5     307.308        1
+``s_axi_araddr[11]``  input      south  M5     307.404        2
+``s_axi_araddr[2]``   input      south  M5     307.500        3
+``s_axi_araddr[3]``   input      south  M5     307.596        4
+``s_axi_araddr[4]``   input      south  M5     307.692        5
+``s_axi_araddr[5]``   input      south  M5     307.788        6
+``s_axi_awaddr[2]``   input      south  M5     307.884        7
+``s_axi_awaddr[3]``   input      south  M5     307.980        8
+``s_axi_awaddr[4]``   input      south  M5     308.076        9
+``s_axi_awaddr[5]``   input      south  M5     308.172        10
+``s_axi_rdata[0]``    output     south  M5     308.268        11
+``s_axi_rdata[10]``   output     south  M5     308.364        12
+``s_axi_rdata[11]``   output     south  M5     308.460        13
+``s_axi_rdata[12]``   output     south  M5     308.556        14
+``s_axi_rdata[13]``   output     south  M5     308.652        15
+``s_axi_rdata[14]``   output     south  M5     308.748        16
+``s_axi_rdata[15]``   output     south  M5     308.844        17
+``s_axi_rdata[16]``   output     south  M5     308.940        18
+``s_axi_rdata[17]``   output     south  M5     309.036        19
+``s_axi_rdata[18]``   output     south  M5     309.132        20
+``s_axi_rdata[19]``   output     south  M5     309.228        21
+``s_axi_rdata[1]``    output     south  M5     309.324        22
+``s_axi_rdata[20]``   output     south  M5     309.420        23
+``s_axi_rdata[21]``   output     south  M5     309.516        24
+``s_axi_rdata[22]``   output     south  M5     309.612        25
+``s_axi_rdata[23]``   output     south  M5     309.708        26
+``s_axi_rdata[24]``   output     south  M5     309.804        27
+``s_axi_rdata[25]``   output     south  M5     309.900        28
+``s_axi_rdata[26]``   output     south  M5     309.996        29
+``s_axi_rdata[27]``   output     south  M5     310.092        30
+``s_axi_rdata[28]``   output     south  M5     310.188        31
+``s_axi_rdata[29]``   output     south  M5     310.284        32
+``s_axi_rdata[2]``    output     south  M5     310.380        33
+``s_axi_rdata[30]``   output     south  M5     310.476        34
+``s_axi_rdata[31]``   output     south  M5     310.572        35
+``s_axi_rdata[3]``    output     south  M5     310.668        36
+``s_axi_rdata[4]``    output     south  M5     310.764        37
+``s_axi_rdata[5]``    output     south  M5     310.860        38
+``s_axi_rdata[6]``    output     south  M5     310.956        39
+``s_axi_rdata[7]``    output     south  M5     311.052        40
+``s_axi_rdata[8]``    output     south  M5     311.148        41
+``s_axi_rdata[9]``    output     south  M5     311.244        42
+``s_axi_wdata[0]``    input      south  M5     311.340        43
+``s_axi_bready``      input      south  M5     311.436        44
+``s_axi_wdata[10]``   input      south  M5     311.532        45
+``s_axi_wdata[11]``   input      south  M5     311.628        46
+``s_axi_wdata[12]``   input      south  M5     311.724        47
+``s_axi_wdata[13]``   input      south  M5     311.820        48
+``s_axi_awaddr[11]``  input      south  M5     311.916        49
+``s_axi_bvalid``      output     south  M5     312.012        50
+``s_axi_wdata[14]``   input      south  M5     312.108        51
+``s_axi_wdata[15]``   input      south  M5     312.204        52
+``s_axi_awaddr[10]``  input      south  M5     312.300        53
+``s_axi_wdata[16]``   input      south  M5     312.396        54
+``s_axi_awvalid``     input      south  M5     312.492        55
+``s_axi_awready``     output     south  M5     312.588        56
+``s_axi_rready``      input      south  M5     312.684        57
+``s_axi_rvalid``      output     south  M5     312.780        58
+``s_axi_wdata[17]``   input      south  M5     312.876        59
+``s_axi_arvalid``     input      south  M5     312.972        60
+``s_axi_wdata[18]``   input      south  M5     313.068        61
+``s_axi_wdata[19]``   input      south  M5     313.164        62
+``s_axi_arready``     output     south  M5     313.260        63
+``s_axi_araddr[9]``   input      south  M5     313.356        64
+``s_axi_araddr[7]``   input      south  M5     313.452        65
+``s_axi_araddr[6]``   input      south  M5     313.548        66
+``s_axi_araddr[8]``   input      south  M5     313.644        67
+``s_axi_awaddr[7]``   input      south  M5     313.740        68
+``s_axi_awaddr[6]``   input      south  M5     313.836        69
+``s_axi_awaddr[8]``   input      south  M5     313.932        70
+``s_axi_awaddr[9]``   input      south  M5     314.028        71
+``s_axi_wdata[1]``    input      south  M5     314.124        72
+``s_axi_wdata[20]``   input      south  M5     314.220        73
+``s_axi_wdata[21]``   input      south  M5     314.316        74
+``s_axi_wdata[22]``   input      south  M5     314.412        75
+``s_axi_wdata[23]``   input      south  M5     314.508        76
+``s_axi_wdata[24]``   input      south  M5     314.604        77
+``s_axi_wdata[25]``   input      south  M5     314.700        78
+``s_axi_wdata[26]``   input      south  M5     314.796        79
+``s_axi_bresp[0]``    output     south  M5     314.892        80
+``s_axi_bresp[1]``    output     south  M5     314.988        81
+``s_axi_rresp[0]``    output     south  M5     315.084        82
+``s_axi_rresp[1]``    output     south  M5     315.180        83
+``s_axi_wdata[27]``   input      south  M5     315.276        84
+``s_axi_wdata[28]``   input      south  M5     315.372        85
+``s_axi_wdata[29]``   input      south  M5     315.468        86
+``s_axi_wdata[2]``    input      south  M5     315.564        87
+``s_axi_wdata[30]``   input      south  M5     315.660        88
+``s_axi_wdata[31]``   input      south  M5     315.756        89
+``s_axi_wdata[3]``    input      south  M5     316.044        90
+``s_axi_wdata[4]``    input      south  M5     316.140        91
+``s_axi_wdata[5]``    input      south  M5     316.236        92
+``s_axi_wdata[6]``    input      south  M5     316.332        93
+``s_axi_wdata[7]``    input      south  M5     316.428        94
+``s_axi_wdata[8]``    input      south  M5     316.524        95
+``s_axi_wdata[9]``    input      south  M5     316.620        96
+``s_axi_wready``      output     south  M5     316.716        97
+``s_axi_wstrb[0]``    input      south  M5     316.812        98
+``s_axi_wstrb[1]``    input      south  M5     316.908        99
+``s_axi_wstrb[2]``    input      south  M5     317.004        100
+``s_axi_wstrb[3]``    input      south  M5     317.100        101
+``s_axi_wvalid``      input      south  M5     317.196        102
+``s_axi_araddr[0]``   input      south  M5     334.284        103
+``s_axi_araddr[1]``   input      south  M5     334.380        104
+``s_axi_awaddr[0]``   input      south  M5     334.476        105
+``s_axi_awaddr[1]``   input      south  M5     334.572        106
+====================  =========  =====  =====  =============  =====
+
+Supply pins and the straps of their nets:
+
+=======  =========  =========================================  ====================
+supply   direction  pin shapes                                 straps in the layout
+=======  =========  =========================================  ====================
+``VDD``  inout      503 on M1, 503 on M2, 105 on M8, 31 on M9  339 on M8, 31 on M9
+``VSS``  inout      504 on M1, 504 on M2, 106 on M8, 32 on M9  341 on M8, 32 on M9
+=======  =========  =========================================  ====================
+
+.. pin table end

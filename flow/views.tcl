@@ -15,6 +15,14 @@ foreach file [concat $::env(VIEW_LIB_FILES) $::env(MACRO_LIBS)] {
 }
 read_db $build/final.odb
 
+# PARASITICS
+# Each corner's session extracts the routed wires and writes the SPEF that goes with its model.
+# The kit's extraction rules hold a single process model, so the three files carry the same
+# resistance and capacitance and only the cells' Liberty differs between corners.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/$::env(TOP)_$corner.spef
+read_spef $views/$::env(TOP)_$corner.spef
+
 # CONSTRAINTS
 # The views take the functional constraints without the input ports' driving cell, which
 # the timing model would otherwise count into every arc from the clock port.
@@ -26,7 +34,6 @@ regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set filtered [open $views/$corner.sdc w]
 puts $filtered $constraints
 close $filtered
-read_spef $build/reports/final.spef
 read_sdc $views/$corner.sdc
 
 # VIEWS
