@@ -236,7 +236,7 @@ VIEW_DEF ?= $(BUILD)/final.def
 VIEW_SPEF ?= $(VIEW_DIR)/$(TOP)_CORNER.spef
 
 define check_timing_model
-{ PORT_TIMING_LIBS="$(VIEW_LIBS_$(1))" PORT_TIMING_NETLIST=$(VIEW_NETLIST) PORT_TIMING_SPEF=$(subst CORNER,$(1),$(VIEW_SPEF)) \
+{ rm -f $(VIEW_CHECK_DIR)/$(1).ports.tsv; PORT_TIMING_LIBS="$(VIEW_LIBS_$(1))" PORT_TIMING_NETLIST=$(VIEW_NETLIST) PORT_TIMING_SPEF=$(subst CORNER,$(1),$(VIEW_SPEF)) \
     PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/$(1).ports.tsv sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/port_timing.tcl \
     > $(VIEW_CHECK_DIR)/$(1).ports.log 2>&1; \
     python3 scripts/compare_timing_model.py $(VIEW_DIR)/$(TOP)_$(1).lib $(VIEW_CHECK_DIR)/$(1).ports.tsv \

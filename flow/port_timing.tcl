@@ -1,5 +1,6 @@
 set output $::env(PORT_TIMING_OUT)
 set top $::env(TOP)
+file delete $output
 
 # LIBRARIES AND DESIGN
 foreach file [concat $::env(PORT_TIMING_LIBS) $::env(MACRO_LIBS)] {
@@ -140,7 +141,6 @@ proc port_slew {port edge side} {
 
 # The table is written under a second name and renamed when complete, so that a session that
 # stops early leaves no table behind.
-file delete $output
 set table [open $output.partial w]
 puts $table "# port\tarc\tclock\tclock_edge\tedge\tside\tps\tclock_slew_ps\tport_slew_ps\tload_ff"
 foreach key [lsort [dict keys $figures]] {
