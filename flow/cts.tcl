@@ -170,6 +170,14 @@ report_clock_latency -corner slow
 report_clock_skew -corner slow
 report_stage cts_tree
 
+# SCAN ORDER ALONG THE TREE
+# The stitch ordered each chain by location before the tree stood, so most shift hops ran from
+# one leaf to another. The tree builder spends skew on timing, and on such a hop the capture
+# leaf could lag the launch leaf by more than the 20 ps or so that clock-to-Q leaves over the
+# hold time at the fast corner. Each chain keeps its flops, ports and lockup latches, but its
+# flops now follow the tree, leaf by leaf.
+source flow/scan_order.tcl
+
 # REPAIR
 # Setup binds at the slow corner and hold at the fast one. The SRAM inputs need 50 ps of hold,
 # so the hold cells gather at the macros' pin channels, where the floorplan left room.
