@@ -147,8 +147,48 @@ Scan chains
 - Where a chain passes from one domain to the next, a lockup latch (DLLx1)
   clocked by the launching domain carries the data half a cycle late.
 - No chain ends on a reset synchroniser's first stage.
+- Once the clock tree stands, and before hold is repaired, each chain is
+  stitched again along the tree. It keeps its flops, ports and lockup latch.
+  The flops of one leaf follow each other, the leaves below one tree node are
+  taken together in the order in which the walk first reached them, and
+  within a leaf each flop is followed by the nearest one left. A
+  synchroniser's second stage stays behind its first, and a chain ends its
+  first domain on the leaf of its lockup latch.
 - The order of every chain is written to ``reports/scan_chains.txt`` in the
-  build folder.
+  build folder, by the stitch and again by the clock tree stage.
+
+The walk by location does not know the tree, and in run r15 73% of the shift
+hops went from one leaf to another. The tree builder spends skew on timing,
+so at the fast corner the capture leaf of such a hop often came later than
+the launch leaf by more than the flop's clock-to-Q (median 33 ps) covers over
+the hold time (6.6 ps), the 8 ps of uncertainty and the repair's 5 ps of
+margin. A hop within one leaf had a median hold slack of 19 ps, and none had
+less than 5 ps. The second stitch gave these figures on the placed design of
+r15, with the clock tree stage otherwise unchanged:
+
+=================================================  ==========  ===============
+figure                                             stitch      along the tree
+=================================================  ==========  ===============
+shift hops between leaves                          23,708      4,031
+shift hops under 5 ps of hold slack (fast)         5,846       528
+hold endpoints found by the hold repair            8,963       3,455
+hold cells inserted by the hold repair             14,450      6,894
+hold cells new at the stage                        14,677      7,093
+of these, cells ending on scan inputs              10,191      853
+hold cell power at the typical corner (estimate)   2.04 mW     1.67 mW
+length of the shift hops                           94.9 mm     114.4 mm
+setup WNS at the slow corner                       -16.4 ps    -6.0 ps
+hold WNS at the fast corner                        5.1 ps      5.1 ps
+=================================================  ==========  ===============
+
+The setup repair of the stage inserts a few hold cells of its own, which the
+count of new cells includes. Cells that end on scan inputs include those
+shared with a functional pin of the same net. The power of the first column
+is that of the same cells in r15's sign-off power run on the workload, and the
+second applies each class's mean power per cell to the new counts. The longer hops add no power
+on that workload, because the flops whose hops grew are among the quieter
+ones. The lengths are Manhattan distances between consecutive chain
+elements.
 
 Clock tree
 ----------
