@@ -278,6 +278,7 @@ VIEW_CORNER_NAME_slow = SS
 VIEW_CORNER_NAME_fast = FF
 VIEW_CHECK_THREADS = 4
 VIEW_TOLERANCE_PS = 2.0
+VIEW_PESSIMISM_PS = 13.6
 VIEW_DIR ?= $(BUILD)/views
 VIEW_NETLIST ?= $(BUILD)/final.v
 VIEW_DEF ?= $(BUILD)/final.def
@@ -288,7 +289,7 @@ define check_timing_model
     PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/$(1).ports.tsv sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/port_timing.tcl \
     > $(VIEW_CHECK_DIR)/$(1).ports.log 2>&1; \
     python3 scripts/compare_timing_model.py $(VIEW_DIR)/$(TOP)_$(1).lib $(VIEW_CHECK_DIR)/$(1).ports.tsv \
-    --cell $(TOP) --corner $(VIEW_CORNER_NAME_$(1)) --tolerance $(VIEW_TOLERANCE_PS) || status=1; };
+    --cell $(TOP) --corner $(VIEW_CORNER_NAME_$(1)) --tolerance $(VIEW_TOLERANCE_PS) --pessimism $(VIEW_PESSIMISM_PS) || status=1; };
 endef
 
 view-checks:
@@ -306,9 +307,13 @@ pin-table:
 	python3 scripts/pin_table.py $(VIEW_DEF) --source build/flow/final.def --update doc/integration.rst
 
 # SIGN-OFF
-# Every check of the sign-off command on the final layout, in a folder of its own.
+# Every check of the sign-off command on the final layout, in a folder of its own, then the
+# project's own checks of the hand-off views.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	exit $$status
 
 # SCAN AND RESET CHECKS
 # The shift simulation runs the flow's last netlist on cell models written from the slow

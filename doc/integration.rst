@@ -144,8 +144,17 @@ These add up to about 1.2 ps. We round up to 2 ps, a quarter of the hold
 uncertainty, so that an error the check lets pass is covered by the
 uncertainty that the top applies anyway.
 
+The 2 ps hold only for an optimistic model, one that asks less of the top
+than the layout needs (a smaller setup or hold figure, an earlier latest or
+a later earliest output). A pessimistic arc costs the top margin but cannot
+hide a miss, and the two timers differ by more than 2 ps on a few gates (see
+below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
+that the model never takes more than that of the top's margin.
+
 On the routed design of run r15 the check compared 1,208 arcs at each
-corner, in about five minutes a corner, and failed:
+corner, in about five minutes a corner. With one tolerance of 2 ps both ways
+it failed as below; with the bound for pessimism every one of these arcs
+passes, since each is pessimistic:
 
 ======  ==========================  ===========================  ======
 corner  worst difference            arc                          faults

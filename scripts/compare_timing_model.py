@@ -245,8 +245,18 @@ def model_figure(arc, flat, derates):
     return arc.table.at(point)
 
 
-def compare(arcs, figures, derates, tolerance):
+def pessimistic(arc, difference):
+    """True where the model asks more of the top than the layout does: a larger setup or hold
+    requirement, a later latest output or an earlier earliest one."""
+    if arc.kind == "clock_to_output" and arc.side == "min":
+        return difference < 0
+    return difference > 0
+
+
+def compare(arcs, figures, derates, tolerance, pessimism=None):
     """Rows of (difference, text) for every arc, and the faults."""
+    if pessimism is None:
+        pessimism = tolerance
     rows, faults = [], []
     seen = set()
     for arc in arcs:
@@ -263,7 +273,7 @@ def compare(arcs, figures, derates, tolerance):
         difference = model - flat["ps"]
         text = f"{name}: model {model:.2f} ps, flat {flat['ps']:.2f} ps, difference {difference:+.2f} ps"
         rows.append((abs(difference), text))
-        if abs(difference) > tolerance:
+        if abs(difference) > (pessimism if pessimistic(arc, difference) else tolerance):
             faults.append(f"FAIL {text}")
     for key in sorted(set(figures) - seen):
         faults.append(f"FAIL {' '.join(key)}: in the flat timing, not in the model")
@@ -275,7 +285,8 @@ def main():
     parser.add_argument("model", help="Liberty timing model of the block")
     parser.add_argument("flat", help="table of flat port figures at the same corner")
     parser.add_argument("--cell", required=True, help="cell name of the block in the model")
-    parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="largest optimistic difference allowed, ps")
+    parser.add_argument("--pessimism", type=float, help="largest pessimistic difference allowed, ps; default the tolerance")
     parser.add_argument("--corner", default="", help="name of the corner for the closing line")
     parser.add_argument("--all", action="store_true", help="print every arc, not only the faults")
     args = parser.parse_args()
@@ -290,7 +301,7 @@ def main():
         print(f"FAIL timing model check: {len(arcs)} model arcs, {len(figures)} flat figures")
         return 1
 
-    rows, faults = compare(arcs, figures, derates, args.tolerance)
+    rows, faults = compare(arcs, figures, derates, args.tolerance, args.pessimism)
     if args.all:
         for _, text in sorted(rows):
             print(text)
@@ -299,7 +310,9 @@ def main():
     corner = f" at {args.corner}" if args.corner else ""
     worst = max(rows) if rows else (0.0, "no arc compared")
     print(f"worst{corner}: {worst[1]}")
-    print(f"timing model{corner}: {len(rows)} arcs compared, {len(faults)} faults, tolerance {args.tolerance:.2f} ps")
+    pessimism = args.tolerance if args.pessimism is None else args.pessimism
+    print(f"timing model{corner}: {len(rows)} arcs compared, {len(faults)} faults, "
+          f"tolerance {args.tolerance:.2f} ps optimistic, {pessimism:.2f} ps pessimistic")
     return 1 if faults else 0
 
 

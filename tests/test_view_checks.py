@@ -21,8 +21,8 @@ def variant(tmp_path, source, old, new):
     return path
 
 
-def compare(model=CASES / "model.lib", flat=CASES / "ports.tsv"):
-    return run("compare_timing_model.py", model, flat, "--cell", "block", "--tolerance", "2.0", "--corner", "SS")
+def compare(model=CASES / "model.lib", flat=CASES / "ports.tsv", *options):
+    return run("compare_timing_model.py", model, flat, "--cell", "block", "--tolerance", "2.0", "--corner", "SS", *options)
 
 
 def abstract(lef=CASES / "block.lef", def_file=CASES / "block.def"):
@@ -36,7 +36,22 @@ def test_model_fails_on_the_changed_arc():
     assert code == 1
     assert "FAIL data_in hold clk rise fall min: model 19.00 ps, flat 14.00 ps, difference +5.00 ps" in output
     assert output.count("FAIL") == 1
-    assert "timing model at SS: 8 arcs compared, 1 faults, tolerance 2.00 ps" in output
+    assert "timing model at SS: 8 arcs compared, 1 faults, tolerance 2.00 ps optimistic, 2.00 ps pessimistic" in output
+
+
+# A larger hold requirement in the model only costs the top margin, so it may reach the bound
+# for pessimism. A smaller one would hide a hold miss and fails at the tolerance.
+def test_model_allows_pessimism_up_to_its_bound():
+    code, output = compare(CASES / "model.lib", CASES / "ports.tsv", "--pessimism", "6.0")
+    assert code == 0, output
+    assert "8 arcs compared, 0 faults, tolerance 2.00 ps optimistic, 6.00 ps pessimistic" in output
+
+
+def test_model_fails_an_optimistic_arc_within_the_bound_for_pessimism(tmp_path):
+    model = variant(tmp_path, CASES / "model.lib", 'values("19,12",', 'values("9,12",')
+    code, output = compare(model, CASES / "ports.tsv", "--pessimism", "6.0")
+    assert code == 1
+    assert "FAIL data_in hold clk rise fall min: model 9.00 ps, flat 14.00 ps, difference -5.00 ps" in output
 
 
 def test_model_passes_with_the_arc_restored(tmp_path):
