@@ -101,28 +101,97 @@ Signals route on M2 to M7 and clocks on M4 to M7.
 Power grid
 ----------
 
+The grid is sized for the workload power at the typical corner, which the
+sign-off power check gives for the routed netlist on the workload test. The
+SRAMs count at their Liberty power plus the specification's memory figure
+(0.85 mW for a 256x256, none for a 64x256, whose Liberty power is already
+above its 2.5 mW figure). The figures below are those of run r16's power
+report with the SRAMs so counted.
+
+===========================  ========  ========  ==================
+region                       power     current   density
+===========================  ========  ========  ==================
+band (y 84 to 181 um)        56.7 mW   81.0 mA   1.7 W/mm2
+north row, cells             40.2 mW   57.4 mA   2.0 W/mm2 of cells
+south row, cells             9.7 mW    13.9 mA
+12 x fakeram7_256x256        5.0 mW    7.1 mA    each
+6 x fakeram7_64x256          4.2 mW    6.0 mA    each
+block                        191.7 mW  274 mA    1.8 W/mm2
+===========================  ========  ========  ==================
+
+The specification allows 2% of 0.7 V, 14 mV, on each rail. We split it into
+four shares and size each part of the grid for its share with the kit's sheet
+and cut resistances (M1 1.27, M2 0.83, M7 to M9 0.40 ohm a square; V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm a cut).
+
+- Spread through M8 and M9 from the bumps, 9 mV. Each rail has 18 bumps,
+  15.2 mA each, on a 45 degree lattice of 70.7 um. A sheet of resistance R
+  fed at a pad of radius r0 and drawn on evenly out to the radius of its
+  share, a = 70.7 um / sqrt(pi) = 40 um, drops I R / (2 pi) (ln(a / r0) -
+  0.5). With r0 = 6 um that is 4.8 mV at 1.4 ohm a square. The block's edges
+  lie 33 to 45 um beyond the outer bumps, and the north-west corner is 95 um
+  from the nearest VDD bump (the north-east one from the nearest VSS bump),
+  so the corners need about twice that. The old grid (2.7 ohm a square each
+  way) read 43.7 mV at the worst cell at 257 mW (run r16), 33 mV at today's
+  power, which is the scale that the new sheet must cut by half.
+- Stacks from the rails to M9, 2 mV. A single-cut stack from M2 to M9 is
+  80.7 ohm. Each rail serves 0.54 um of row, 1.6 uA/um at 2 W/mm2, so with a
+  stack every 10.8 um it carries 17 uA and drops 1.4 mV, 2 mV at 3 W/mm2.
+- Rails between stacks, 1 mV. M1 and M2 rails in parallel are 28 ohm/um, so
+  10.8 um of rail drops J L^2 r / 8 = 0.7 mV.
+- SRAM connection, 2 mV. A macro's 7.1 mA enters over its 110 M4 stripes of
+  each net. With stacks at every crossing of a stripe with an M9 strap of its
+  net (six straps over a macro), 660 stacks of five cuts a level, 9.3 ohm
+  each, share it, and the stacks drop 0.1 mV. The spread above the macros in M8 and M9 is the
+  larger part, and it counts in the first share.
+
+From those shares:
+
 ===========  =================================================================
 layer        use
 ===========  =================================================================
-M1, M2       rails along the rows, 18 nm
-M8           straps 0.4 um wide, every 2.7 um per net, on a rail of their net
-M9           straps 1.6 um wide, every 10.8 um per net; the block's supply pins
+M1, M2       rails along the rows, 18 nm, M1 and M2 joined by V1 along them
+M8 (core)    straps 0.4 um wide, every 1.62 um per net, on a rail of their net
+M8 (macros)  straps 0.42 um wide, every 2.304 um per net, on an M4 stripe of
+             their net
+M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
+             block's supply pins
 ===========  =================================================================
 
-- The rails join the M9 straps through single-cut stacks, which leave most of
-  the M3 to M7 tracks to signals.
+- M9 straps of 1.7 um at the deck's 1.0 um spacing for wide metal fill 31% of
+  the layer for each net, 1.27 ohm a square. The width also gives the V8
+  arrays an odd count of cuts across the strap (below).
 - An M8 strap lies on a rail of its own net (VSS rails on even multiples of
   the row height, VDD on odd ones), so the other net's stacks pass 0.27 um
-  away from it.
-- The macros' M4 supply stripes join the M9 straps that pass over them through
-  stacks of at most two cuts, at a cut pitch of 0.34 by 0.08 um. pdngen's
-  default array put the two V6 cuts 34 nm apart, where the deck wants 45 nm
-  (231 markers in the sign-off DRC of run r14).
+  away from it. That bounds its width to 0.4 um; at a pitch of 1.62 um per
+  net it fills 25% of the layer, 1.6 ohm a square.
+- Over the macros the rails are absent and the M4 stripes take their place.
+  An M8 strap sits on every third stripe of its net, so that the other net's
+  stacks pass between. It is 0.42 um wide, so that its V8 array has three
+  rows whose middle one meets the stacks' cuts, which gives 18% of the
+  layer, 2.2 ohm a square. A
+  mirrored macro (R180, MX) has its stripes 0.192 um higher in its frame than
+  an upright one, so each orientation has its own macro grid.
+- The rails join every other M9 strap of their net through single-cut
+  stacks, one every 10.8 um of rail. pdngen puts a stack under every strap,
+  and with one every 5.4 um the placed design lost 15 ps of setup slack to
+  the blocked M3 to M7 tracks (run r19), so the grid script removes the
+  stacks under the straps in between, outside the macros.
+- The macros' M4 stripes join every M9 strap of their net that crosses them,
+  with as many cuts as the crossing holds (five a level across the strap)
+  at a cut pitch of 0.34 by 0.08 um.
+  pdngen's default array put the two V6 cuts 34 nm apart, where the deck
+  wants 45 nm (231 markers in the sign-off DRC of run r14). pdngen drops the
+  stacks that would touch a macro's signal pins at its pin edge.
 - M8 to M9 vias stand at a cut pitch of 0.13 um, which the deck's V8 spacing
-  needs. The pitch gives each array an odd count of cuts a side, so that the
+  needs. With it each array has an odd count of cuts a side, so that the
   single V8 cut of a rail's stack at the same crossing coincides with one of
   the array's cuts. At 0.114 um it stood 17 nm from two of them, and the
-  router's check marked 8,206 cut spacing faults (run r11).
+  router's check marked 8,206 cut spacing faults (run r11); M9 straps of
+  1.8 um, with 14 cuts across, gave 26,352 (run r18).
+- The M8 straps over the west and east macros end on the die's edge, where
+  pdngen also makes pins of them. Only the M9 pins are kept, because the chip
+  feeds the block through M9.
 
 Feed points
 -----------
@@ -130,7 +199,7 @@ Feed points
 The chip feeds the block from a checkerboard of supply bumps at a 50 um pitch
 over it, with 16 um pads, 18 bumps a rail. Each pad feeds the M9 straps of its
 own net that lie under it, at points 4 um apart along the strap, so each rail
-has 120 feed points. ``scripts/feed_points.py`` writes them into the sign-off
+has 225 feed points on the 1.7 um straps. ``scripts/feed_points.py`` writes them into the sign-off
 configuration (``signoff/pilotfish_ldpc.feeds.toml``) from the die size, the
 bump plan and the strap pitch.
 
