@@ -5,36 +5,124 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 join the M9 straps through single-cut stacks, which leave most of the
-# M3 to M7 tracks to signals. M9 straps are the block's supply pins.
+# Rails on M1 and M2 join the M9 straps through single-cut stacks, which leave most of the M3 to
+# M7 tracks to signals. M9 carries only supply: straps of 1.7 um at the deck's 1.0 um spacing
+# for wide metal fill 31% of the layer for each net. They are the block's pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
 # M8 MESH
-# The M8 straps are narrow and centred on a rail of their own net (VSS rails lie on even
-# multiples of the row height), so that the stacks of the other net pass beside them. In the
+# Each M8 strap is centred on a rail of its own net (VSS rails lie on even multiples of the
+# row height) and is as wide as the other net's stacks, 0.27 um to either side, allow. In the
 # core grid pdngen takes M8 for the first strap layer over the rails and finds the rails
 # between M8 straps unconnected, so the mesh is a grid of its own.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.4 -spacing 0.95 -pitch 2.7 -offset 0.54
+add_pdn_stripe -grid mesh -layer M8 -width 0.4 -spacing 0.41 -pitch 1.62 -offset 0.54
 
 # The deck wants more room between V8 cuts than pdngen's default array leaves. The pitch also
 # gives each array an odd count of cuts a side, so that the single V8 cut of the core grid's
-# stack at the same crossing falls on a cut of the array. With an even count (0.114) it stood
-# 17 nm from two of them, which the router's check marked 8,206 times.
+# stack at the same crossing falls on a cut of the array. With an even count it stood 17 nm
+# from two of them, which the router's check marked 8,206 times at a pitch of 0.114 um (run
+# r11), and 26,352 times on M9 straps of 1.8 um.
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.13
 
 # MACRO GRIDS
-# The SRAMs' supply pins are M4 stripes across the whole macro; stacks join them to the M9
-# straps that pass over. pdngen's default array puts the two V6 cuts of a stack 34 nm apart
-# where the deck wants 45 nm, so the cut pitch is set here.
-define_pdn_grid -name sram -macro -cells {fakeram7_.*} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.34 0.08}
+# The SRAMs' supply pins are horizontal M4 stripes across the whole macro, VSS and VDD in turn
+# every 0.384 um. Stacks join every stripe to each M9 strap of its net that crosses it, with
+# as many cuts as the crossing holds. pdngen's default array puts the V6 cuts of a stack 34 nm apart where the deck wants 45 nm, so
+# the cut pitch is set here.
+# Over the macros the M8 straps are centred on every third stripe of their net, so that the
+# stacks of the other net pass between them, and are narrow enough for three rows of V8 cuts,
+# whose middle row meets the stacks' cuts. A mirrored macro has its stripes 0.192 um higher in
+# its frame than an upright one, hence one grid for each.
+foreach {name orients offset} {sram_upright {R0 MY} 0.048 sram_mirrored {R180 MX} 0.240} {
+    define_pdn_grid -name $name -macro -cells {fakeram7_.*} -orient $orients -voltage_domains CORE
+    add_pdn_stripe -grid $name -layer M8 -width 0.42 -spacing 0.732 -pitch 2.304 -offset $offset -starts_with GROUND
+    add_pdn_connect -grid $name -layers {M4 M9} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.13
+}
 
 pdngen
+
+# RAIL STACKS
+# pdngen gives every M9 strap a stack at each rail of its net. At one stack every 5.4 um of rail
+# the placer lost 15 ps of slack to the blocked M3 to M7 tracks (runs r18 and r19), so the
+# stacks under every other strap of a net are removed, and the rails keep one every 10.8 um.
+# The SRAMs' stacks, which start at M4 over the macros, stay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc over_macro {x y macros} {
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set rail_layers {V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7}
+set pitch [expr {round(10.8 * $dbu)}]
+set removed 0
+foreach name {VDD VSS} {
+    set stacked [expr {round(($name eq "VSS" ? 1.35 : 4.05) * $dbu)}]
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layer [[[$via getBottomLayer] getUpperLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+                if {[$box getDX] > $dbu || [$box getDY] > $dbu} continue
+            }
+            if {$layer ni $rail_layers} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs((($x - $stacked) % $pitch + $pitch / 2) % $pitch - $pitch / 2) < $dbu} continue
+            if {[over_macro $x $y $macros]} continue
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "power grid: $removed shapes of rail stacks removed"
+
+# The M8 straps over the macros at the west and east edges end on the die's edge, where
+# pdngen makes pins of them too. The chip feeds the block only through M9, so those go.
+foreach name {VDD VSS} {
+    foreach port [[[ord::get_db_block] findNet $name] getBTerms] {
+        foreach pin [$port getBPins] {
+            set kept {}
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} {
+                    lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            set status [$pin getPlacementStatus]
+            odb::dbBPin_destroy $pin
+            if {[llength $kept]} {
+                set pin [odb::dbBPin_create $port]
+                foreach box $kept {
+                    odb::dbBox_create $pin {*}$box
+                }
+                $pin setPlacementStatus $status
+            }
+        }
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS

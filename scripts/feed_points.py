@@ -9,9 +9,9 @@ PAD_SIZE = 16.0
 
 # M9 STRAPS
 # Centres of each net's straps, as the power grid script places them.
-STRAP_PITCH = 10.8
-STRAP_WIDTH = 1.6
-STRAP_OFFSET = {"VSS": 2.7, "VDD": 8.1}
+STRAP_PITCH = 5.4
+STRAP_WIDTH = 1.7
+STRAP_OFFSET = {"VSS": 1.35, "VDD": 4.05}
 
 # Current enters a strap at points 4 um apart along the pad.
 POINT_STEP = 4.0
