@@ -239,7 +239,7 @@ $(BUILD)/views/$(TOP)_%.lib $(BUILD)/views/$(TOP)_%.spef: $(BUILD)/final.odb $(S
 
 # STATIC IR DROP
 # The flow's own drop analysis of a layout, at the sign-off feed points and on the workload
-# power of a sign-off power report. A trial grid is laid on an existing layout by the
+# power of a sign-off power report, one session a net. A trial grid is laid on an existing layout by the
 # regrid target, so that it can be judged before the layout is rebuilt.
 IR_DEF ?= $(BUILD)/final.def
 IR_POWER ?= $(SIGNOFF_OUT)/full/power/instances.tsv
@@ -249,18 +249,23 @@ IR_FEEDS ?= signoff/$(TOP).feeds.toml
 ir:
 	@test -f $(IR_POWER) || { echo "ir: no power report at $(IR_POWER)" >&2; exit 1; }
 	@mkdir -p $(IR_OUT)
-	IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_FEEDS) \
-	    IR_LIMITS=signoff/$(TOP).limits.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/ir.tcl > $(IR_OUT)/ir.log 2>&1 || { tail -30 $(IR_OUT)/ir.log; exit 1; }
-	@grep "^ir:" $(IR_OUT)/ir.log
+	@pids=""; for net in VDD VSS; do \
+	    IR_NETS=$$net IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_FEEDS) \
+	    IR_LIMITS=signoff/$(TOP).limits.toml openroad -no_init -no_splash -threads 1 -exit flow/ir.tcl \
+	        > $(IR_OUT)/$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^ir:" $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log; \
+	test $$failed -eq 0 || { tail -20 $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log; exit 1; }
 	python3 scripts/ir_summary.py $(IR_OUT) $(IR_DEF)
 
 REGRID_IN ?= $(BUILD)/final.def
 REGRID_OUT ?= $(BUILD)/regrid.def
+REGRID_GRID ?= flow/power_grid.tcl
 
 regrid:
 	@mkdir -p $(dir $(REGRID_OUT))
-	REGRID_IN=$(REGRID_IN) REGRID_OUT=$(REGRID_OUT) $(LAYOUT) -log $(REGRID_OUT).log flow/regrid.tcl > /dev/null \
+	REGRID_IN=$(REGRID_IN) REGRID_OUT=$(REGRID_OUT) REGRID_GRID=$(REGRID_GRID) $(LAYOUT) -log $(REGRID_OUT).log flow/regrid.tcl > /dev/null \
 	    || { tail -30 $(REGRID_OUT).log; exit 1; }
 	@grep -c "PDN-0195" $(REGRID_OUT).log || true
 

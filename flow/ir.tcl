@@ -1,13 +1,13 @@
 set out $::env(IR_OUT)
 file mkdir $out
 
+# The analysis takes each instance's power from a table, so no Liberty is read. With the
+# Liberty loaded the solver read drops thirty times those of the sign-off analysis.
+
 # LAYOUT
 read_lef $::env(TECH_LEF)
 foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $file
-}
-foreach file [concat $::env(TYPICAL_LIB_FILES) $::env(MACRO_LIBS)] {
-    read_liberty $file
 }
 read_def $::env(IR_DEF)
 set block [ord::get_db_block]
@@ -114,7 +114,7 @@ foreach net_name {VDD VSS} {
 }
 
 # ANALYSIS
-foreach net_name {VDD VSS} {
+foreach net_name $::env(IR_NETS) {
     analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
 }
 puts "ir: done"

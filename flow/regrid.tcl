@@ -17,5 +17,5 @@ foreach name {VDD VSS} {
         }
     }
 }
-source flow/power_grid.tcl
+source $::env(REGRID_GRID)
 write_def $::env(REGRID_OUT)
