@@ -100,6 +100,27 @@ foreach name {VDD VSS} {
 }
 puts "power grid: $removed shapes of rail stacks removed"
 
+# SLIVER ARRAYS
+# Where an M9 strap straddles a macro's edge, the core mesh's M8 strap starts 40 nm past the
+# edge, under the strap's last 50 nm, and pdngen joins that sliver with a one-column V8 array
+# 41 nm from the macro grid's array (124 cut spacing markers in run r19). The sliver's strap is
+# joined at the next M9 strap, so the narrow arrays go.
+set slivers 0
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+            if {[$box getDX] < $dbu / 10 && [$box getDY] > $dbu / 4} {
+                odb::dbSBox_destroy $box
+                incr slivers
+            }
+        }
+    }
+}
+puts "power grid: $slivers sliver arrays removed"
+
 # The M8 straps over the macros at the west and east edges end on the die's edge, where
 # pdngen makes pins of them too. The chip feeds the block only through M9, so those go.
 foreach name {VDD VSS} {
