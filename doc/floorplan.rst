@@ -141,7 +141,7 @@ and cut resistances (M1 1.27, M2 0.83, M7 to M9 0.40 ohm a square; V1 to V3
   10.8 um of rail drops J L^2 r / 8 = 0.7 mV.
 - SRAM connection, 2 mV. A macro's 7.1 mA enters over its 110 M4 stripes of
   each net. With stacks at every crossing of a stripe with an M9 strap of its
-  net (six straps over a macro), 660 stacks of five cuts a level, 9.3 ohm
+  net (six straps over a macro), 660 stacks of four cuts a level, 11.6 ohm
   each, share it, and the stacks drop 0.1 mV. The spread above the macros in M8 and M9 is the
   larger part, and it counts in the first share.
 
@@ -178,8 +178,9 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
   the blocked M3 to M7 tracks (run r19), so the grid script removes the
   stacks under the straps in between, outside the macros.
 - The macros' M4 stripes join every M9 strap of their net that crosses them,
-  with as many cuts as the crossing holds (five a level across the strap)
-  at a cut pitch of 0.34 by 0.08 um.
+  with four cuts a level at a cut pitch of 0.34 by 0.08 um. The crossing
+  holds five, but with five the drop analysis read 13.9% at a south SRAM on
+  VDD, against 4.2% with four (run r20). We have not found why.
   pdngen's default array put the two V6 cuts 34 nm apart, where the deck
   wants 45 nm (231 markers in the sign-off DRC of run r14). pdngen drops the
   stacks that would touch a macro's signal pins at its pin edge.
