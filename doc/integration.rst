@@ -2,64 +2,270 @@ Integration notes
 =================
 
 Pilotfish-LDPC is placed eight times on the chip, one instance per PON port.
-These notes give what the chip's top level must provide and what it can
-rely on. Port names, registers and reset behaviour are in the interface
-specification.
+Each instance is one flat level of 339.984 by 315.630 um with 18 SRAM macros.
+It takes two clocks, two resets, four scan ports and one pair of supply nets
+from the chip. These notes give what the chip's top level must provide and
+what it can rely on. Port names, registers and reset behaviour are in the
+interface specification.
 
 Clocks
 ------
 
-- ``clk`` is the 1.475 GHz core clock (678 ps). ``axi_clk`` must be ``clk``
-  divided by 2 with rising edges aligned, because every path between the two
-  domains is timed as a synchronous path and there are no synchronizers
-  between them.
-- Both clocks enter at the north edge, at its centre.
-- In scan shift the chip must bypass its divide-by-2, so that both clocks
-  run at 5 ns from the test clock.
-- The block's core insertion delay is held to at most 380 ps at the slow
-  corner, so that the chip can balance it with the DSP and the framer. In
-  run r15 the mean arrival at the registers is 306.9 ps at the slow corner
-  and 192.5 ps at the fast one, and the latest is 357.6 ps. The timing
-  models carry the built tree.
+The block takes both of its clocks from the chip and has no divider or PLL
+of its own.
+
+=============  =========  ========  ==============================================
+pin            function   shift     source
+=============  =========  ========  ==============================================
+``clk``        678 ps     5 ns      the chip's core clock, 1.475 GHz
+``axi_clk``    1356 ps    5 ns      ``clk`` divided by 2 in the chip, 737.5 MHz
+=============  =========  ========  ==============================================
+
+Both pins are on M5 within 1 um of the middle of the north edge (section Pin
+table). Each pin drives a root buffer (BUFx16f) beside it. The trunk runs
+south down the channel of the middle lane group to a trunk buffer (BUFx24)
+at the top of the band, 3 um below the APP row, and the tree spreads from
+there (floorplan notes, section Clock tree). ``axi_clk`` runs down the same
+channel. Two delay buffers (BUFx4) ahead of its trunk buffer bring its mean
+arrival to within 10 ps of that of ``clk`` at the slow corner. The 510 clock
+gates (503 on ``clk``, 7 on ``axi_clk``) are sinks of the tree.
+
+AXI clock
+~~~~~~~~~
+
+``axi_clk`` must be ``clk`` divided by 2 with its rising edges on rising
+edges of ``clk`` at the block's pins. Both constraint sets start the two
+clocks at 0 with no skew between the pins. Every path between the domains is
+timed as a synchronous path, which leaves it one ``clk`` period, and there
+are no synchronizers between them. The chip must therefore balance the
+divider's output against ``clk`` up to the two pins. Any skew that it leaves
+between them comes out of the slack of the crossing paths. We have not
+reported that slack on its own, so the skew that the block tolerates is not
+known.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification holds the core insertion delay to at most 380 ps at the
+slow corner, so that the chip can balance the block with the DSP and the
+framer. The flow's clock report of run r15 gives these arrivals on the
+routed and extracted design, with the derates. Each register's arrival is
+taken midway between its early and its late arrival.
+
+==================================  ===================  ===================
+figure (run r15)                    SS                   FF
+==================================  ===================  ===================
+``clk``, mean at the registers      306.9 ps             192.5 ps
+``clk``, registers                  269.6 to 357.6 ps    168.0 to 222.6 ps
+``clk``, SRAM clock pins            274.8 to 340.2 ps    171.7 to 209.0 ps
+``axi_clk``, mean at the registers  308.7 ps             198.1 ps
+``axi_clk``, registers              280.5 to 336.5 ps    181.1 to 217.9 ps
+==================================  ===================  ===================
+
+The latest arrival at the slow corner (357.6 ps) is 22.4 ps inside the
+limit. The sign-off run r16 timed the same layout and gave mean arrivals of
+312.7 ps (SS), 238.9 ps (TT) and 197.3 ps (FF) for ``clk``, and 315.2 ps,
+244.8 ps and 204.0 ps for ``axi_clk``. The timing models carry the built
+tree, so the top's timer sees these delays in the models' arcs.
+
+Shift mode
+~~~~~~~~~~
+
+In scan shift the chip's test logic drives both clock pins from one 200 MHz
+test clock, in phase. The chip must bypass its divide-by-2 for this, so that
+``axi_clk`` also runs at 5 ns. The shift constraints define both clocks so,
+and the one lockup latch of the chains (section Scan) relies on it.
 
 Resets
 ------
 
-- ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized
-  inside the block by two flip-flops each. They can be asserted and released
-  in any order and at any time.
-- ``scan_mode`` bypasses both synchronizers, so the test controller drives
-  the resets directly in scan.
+Each clock domain has its own reset pin. Both pins are asynchronous and
+active low, and stand on the north edge beside the scan pins.
+
+=============  ===========  ================  =========================
+pin            clock        synchronizer      bypass in scan mode
+=============  ===========  ================  =========================
+``rst_n``      ``clk``      ``u_reset_core``  ``u_reset_core.u_bypass``
+``axi_rst_n``  ``axi_clk``  ``u_reset_axi``   ``u_reset_axi.u_bypass``
+=============  ===========  ================  =========================
+
+- Each synchronizer has two flip-flops without a reset of their own, so the
+  pin is shifted in on both edges. The domain enters reset two edges after
+  the synchronizer first samples the pin low, and leaves it two edges after
+  it first samples it high.
+- Every register uses its reset synchronously. The block has no
+  asynchronous reset, so nothing is cleared while the clock is stopped.
+- The constraints bound the wire from each pin to its first stage to 678 ps
+  inside the block and give it no hold check, because the pin has no timing
+  relation to the clock.
+
+The top must guarantee the following:
+
+- The clock of a domain runs while its reset is low.
+- Each pin stays low for at least four rising edges of its own clock. The
+  first may miss the asynchronous edge, two carry it through the
+  synchronizer and the last clears the registers.
+- ``scan_mode`` is held at 0 in function.
+
+The two resets can be asserted and released in any order and at any time.
+What one reset does alone, and the first transfer accepted after each, are
+given in the interface specification (section Resets).
+
+With ``scan_mode`` at 1 each pin bypasses its synchronizer through an AO22
+cell after the second stage. The test controller then drives each domain's
+reset directly, and it takes effect at the next edge. The first transfer after release comes two edges earlier
+than in function (interface specification, section Test). During shift the
+reset pins do not disturb the chains, because every flop takes its scan
+input and the resets act only through the flops' data logic.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's port registers.
+The constraints give each interface an external delay on the chip's side
+of the pin. An input delay is the time the chip may take from the clock edge
+to the pin, and an output delay is the time the chip needs from the pin to
+the next edge. Both count from the mean clock arrival at the block's
+registers, so the chip times its own registers at the interface against that
+mean. The block's part is the period less the external delay and the 20 ps
+of setup uncertainty. In run r16 every port path met its budget at SS, TT
+and FF. The minimum delays are 0, so an
+input may change at the edge and an output changes no earlier than the edge.
 
-=============  ==========  ========================  ==============
-interface      clock       budget inside the block   edge
-=============  ==========  ========================  ==============
-``llr_*``      ``clk``     input 270 ps              west
-``out_*``      ``clk``     input and output 340 ps   east
-``s_axi_*``    axi_clk     input and output 745 ps   south
-``scan_*``     both        static in function        north
-=============  ==========  ========================  ==============
+Every input is driven by a BUFx2 (``BUFx2_ASAP7_75t_L``) and every output
+drives 10 fF, in both modes.
 
-Inputs are driven by a BUFx2 and outputs see 10 fF in the block's
-constraints. The pin order on each edge is fixed with the outline at RTL
-freeze.
+================================  ===========  ========  =====  ========  ============  =======
+ports                             clock        mode      edge   external  block's part  period
+================================  ===========  ========  =====  ========  ============  =======
+``llr_*``, inputs                 ``clk``      both      west   270 ps    388 ps        678 ps
+``out_*``, inputs and outputs     ``clk``      both      east   340 ps    318 ps        678 ps
+``s_axi_*``, inputs and outputs   ``axi_clk``  both      south  745 ps    591 ps        1356 ps
+``scan_in``, ``scan_out``         ``clk``      function  north  200 ps    458 ps        678 ps
+``scan_in``, ``scan_out``         ``clk``      shift     north  2000 ps   2980 ps       5000 ps
+================================  ===========  ========  =====  ========  ============  =======
+
+The reset pins and the scan controls have no budget (sections Resets and
+Scan). The functional ports keep their budgets in shift mode.
+
+The registers behind the ports stand within 30 ps of their clock's mean
+arrival at both corners, which the flow checks. In run r15 the worst were
+11.9 ps for ``llr_*``, 10.6 ps for ``out_*``, 5.6 ps for ``s_axi_*`` and
+23.5 ps for ``scan_in``, all at the slow corner. The pin order on each edge
+was fixed with the outline at RTL freeze.
 
 Power
 -----
 
-The block's supply mesh runs on M8 (horizontal) and M9 (vertical). The chip
-connects to the M9 straps. The static drop limit of 2% a rail is shared
-between the chip's grid and the block's, because the drops add.
+The block has one supply, ``VDD`` with ``VSS``, at 0.7 V at the typical
+corner. Its only supply pins are the M9 straps, 1.7 um wide, ``VSS`` and
+``VDD`` in turn every 2.7 um, so each net has a strap every 5.4 um. The
+chip connects to them from above. M8 carries the block's internal mesh and
+is not a pin.
 
-The block's drop is analysed with the chip's bumps as a checkerboard of
-supply bumps at a 50 um pitch over the block, with 16 um pads, each pad
-joined to the M9 straps of its net under it (floorplan notes, section Feed
-points). The chip must feed the block at least that densely.
+Note that the layout of run r15, from which the present views were written,
+still has the earlier grid. There the M9 straps are 1.6 um wide with each
+net every 10.8 um, and ``VDD`` and ``VSS`` also have pin shapes on M1, M2
+and M8 (section Pin table).
+
+Workload power
+~~~~~~~~~~~~~~
+
+The figures below come from the sign-off power report of run r16, on the
+activity of the testbench's sustained workload, recounted with the SRAM
+figures that the sign-off configuration now holds. They will be replaced by
+the figures of the next sign-off run. They are estimates, because the SRAMs
+have an abstract model with typical timing only.
+
+=========================================  ===========
+figure (run r16, recounted)                TT, 0.7 V
+=========================================  ===========
+workload power                             191.7 mW
+of it in the 18 SRAMs                      85.1 mW
+of it in the standard cells                106.6 mW
+current per rail                           274 mA
+=========================================  ===========
+
+Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
+the specification's memory figure, which adds 0.85 mW to each
+fakeram7_256x256 and nothing to each fakeram7_64x256. The sign-off run r16
+itself added 5 mW and 2.5 mW and reported 256.5 mW, of it 149.9 mW in the
+SRAMs. How the current is spread over the bumps, and the peak current, are
+not known, as only static power has been analysed.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit of 2% a rail (14 mV at 0.7 V) is the block's own
+share. It is analysed from feed points on the block's M9 straps under the
+chip's bump plan, which is a checkerboard of supply bumps at a 50 um pitch
+over the block with 16 um pads, 18 bumps a rail. Each pad feeds the M9
+straps of its own net that lie under it, and there are no feed points
+elsewhere (floorplan notes, section Feed points). The chip must feed the
+block at least that densely.
+
+The chip's own drop, from its bumps down to those M9 straps, adds to the
+block's and is the chip's to budget. The block's analysis uses the whole
+2%, so none of it is left for the chip's grid.
+
+In run r16 the block missed its limit, with 27.3% on ``VDD`` and 23.6% on
+``VSS``, on the earlier grid and with the SRAMs counted as that run counted
+them. The figures of the next sign-off run will replace these.
+
+Scan
+----
+
+The block is full scan. Every flop is a scan flop (SDFH), 32,350 of them in
+run r15, of which 32,139 are on ``clk`` and 211 on ``axi_clk``. The layout
+stitches them into 16 chains of near-equal length, which start and end near
+the scan pins in the middle of the north edge. The clock gates are held open
+by ``scan_en``.
+
+=============  =====  =====  =====================================  ===========
+port           dir    width  shift                                  function
+=============  =====  =====  =====================================  ===========
+``scan_en``    in     1      1, every flop takes its scan input     0
+``scan_mode``  in     1      1, resets bypass their synchronizers   0
+``scan_in``    in     16     chain inputs                           ignored
+``scan_out``   out    16     chain outputs                          follows the last flop
+=============  =====  =====  =====================================  ===========
+
+The lengths below are those of run r15. Later layouts stitch every chain
+again along the clock tree after the tree is built (floorplan notes, section
+Scan chains). The chip's test logic must take the lengths from the chain
+order that the layout being handed over wrote.
+
+==========  ===========  ============  ===============  =======  ===========
+chain       flops on     lockup latch  flops on         length   ``scan_out``
+            ``clk``                    ``axi_clk``
+==========  ===========  ============  ===============  =======  ===========
+0 to 14     2022         none          0                2022     true
+15          1809         1             211              2020     true
+==========  ===========  ============  ===============  =======  ===========
+
+- The SDFH flops have QN only, so a chain inverts at every stage. Flop k of
+  a chain, counted from 0 at ``scan_in``, holds the bit shifted in inverted
+  k times, and ``scan_out`` shows it inverted once for every flop of the
+  chain. Every length in run r15 is even, so ``scan_out[n]`` shows the bit
+  applied to ``scan_in[n]`` uninverted, as many cycles later as the chain
+  has flops.
+- Chain 15 passes from ``clk`` to ``axi_clk`` through a lockup latch
+  (``scan_lockup_15``, DLLx2). It is clocked by ``clk`` and is transparent
+  while ``clk`` is low, so it passes the bit on half a cycle late. It does
+  not invert and adds no shift cycle.
+- No chain ends on a reset synchronizer's first stage.
+
+In shift the chip's test logic holds ``scan_en`` and ``scan_mode`` at 1 and
+drives both clocks as in section Clocks. It drives ``scan_in`` and reads
+``scan_out`` within the budgets of section Port timing. In run r16 shift
+mode met setup at every corner (+26.3 ps at SS) and hold (+3.2 ps at FF),
+and the scan shift simulation passed through all 16 chains on the placed
+netlist of run r15.
+
+Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their
+changes are not timed and the delay of their nets inside the block is not
+reported. They should be changed with the clocks stopped. There is no
+capture-mode constraint set, and capture cycles have been neither timed nor
+simulated.
 
 Hand-off
 --------
