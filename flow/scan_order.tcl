@@ -15,8 +15,8 @@ proc scan_next {net {inversions 0}} {
             lappend found [list flop $inst $inversions]
         } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
             lappend found [list latch $inst $inversions]
-        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master -> kind]} {
-            set count [expr {$inversions + ($kind eq "INV")}]
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINVDC)} $master -> kind]} {
+            set count [expr {$inversions + ($kind in {INV CKINVDC})}]
             lappend found {*}[scan_next [[$inst findITerm Y] getNet] $count]
         }
     }
@@ -70,7 +70,7 @@ proc feeds_data {net inst} {
         if {$load eq $inst && $pin eq "D"} {
             return 1
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINVDC)} [[$load getMaster] getName]]} {
             if {[feeds_data [[$load findITerm Y] getNet] $inst]} {
                 return 1
             }
@@ -83,7 +83,7 @@ proc feeds_data {net inst} {
 proc drop_unloaded {net} {
     while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINVDC)} [[$driver getMaster] getName]]} {
             return
         }
         set upstream [[$driver findITerm A] getNet]
@@ -142,9 +142,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$pin getNet]
     while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} break
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINVDC)} [[$driver getMaster] getName] -> kind]} break
         set pin [$driver findITerm A]
-        set inversions [expr {$inversions + ($kind eq "INV")}]
+        set inversions [expr {$inversions + ($kind in {INV CKINVDC})}]
         if {$inversions % 2 == 0} {
             set tail $pin
         }
