@@ -136,9 +136,9 @@ and cut resistances (M1 1.27, M2 0.83, M7 to M9 0.40 ohm a square; V1 to V3
   power, which is the scale that the new sheet must cut by half.
 - Stacks from the rails to M9, 2 mV. A single-cut stack from M2 to M9 is
   80.7 ohm. Each rail serves 0.54 um of row, 1.6 uA/um at 2 W/mm2, so with a
-  stack every 10.8 um it carries 17 uA and drops 1.4 mV, 2 mV at 3 W/mm2.
+  stack every 5.4 um it carries 9 uA and drops 0.7 mV, 1 mV at 3 W/mm2.
 - Rails between stacks, 1 mV. M1 and M2 rails in parallel are 28 ohm/um, so
-  10.8 um of rail drops J L^2 r / 8 = 0.7 mV.
+  5.4 um of rail drops J L^2 r / 8 = 0.2 mV.
 - SRAM connection, 2 mV. A macro's 7.1 mA enters over its 110 M4 stripes of
   each net. With stacks at every crossing of a stripe with an M9 strap of its
   net (six straps over a macro), 660 stacks of four cuts a level, 11.6 ohm
@@ -172,11 +172,11 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
   layer, 2.2 ohm a square. A
   mirrored macro (R180, MX) has its stripes 0.192 um higher in its frame than
   an upright one, so each orientation has its own macro grid.
-- The rails join every other M9 strap of their net through single-cut
-  stacks, one every 10.8 um of rail. pdngen puts a stack under every strap,
-  and with one every 5.4 um the placed design lost 15 ps of setup slack to
-  the blocked M3 to M7 tracks (run r19), so the grid script removes the
-  stacks under the straps in between, outside the macros.
+- The rails join every M9 strap of their net through single-cut stacks, one
+  every 5.4 um of rail, which leave most of the M3 to M7 tracks to signals.
+  With the stacks under every other strap removed, one every 10.8 um as in
+  r15, the drop analysis read 3.4% at the worst cell against 2.1%, and the
+  placed design had no more slack (run r20), so every strap keeps its stacks.
 - The macros' M4 stripes join every M9 strap of their net that crosses them,
   with four cuts a level at a cut pitch of 0.34 by 0.08 um. The crossing
   holds five, but with five the drop analysis read 13.9% at a south SRAM on

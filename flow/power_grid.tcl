@@ -5,9 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 join the M9 straps through single-cut stacks, which leave most of the M3 to
-# M7 tracks to signals. M9 carries only supply: straps of 1.7 um at the deck's 1.0 um spacing
-# for wide metal fill 31% of the layer for each net. They are the block's pins.
+# Rails on M1 and M2 join every M9 strap of their net through single-cut stacks, which leave
+# most of the M3 to M7 tracks to signals. M9 carries only supply: straps of 1.7 um at the
+# deck's 1.0 um spacing for wide metal fill 31% of the layer for each net. They are the block's
+# pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -50,57 +51,8 @@ foreach {name orients offset} {sram_upright {R0 MY} 0.048 sram_mirrored {R180 MX
 
 pdngen
 
-# RAIL STACKS
-# pdngen gives every M9 strap a stack at each rail of its net. At one stack every 5.4 um of rail
-# the placer lost 15 ps of slack to the blocked M3 to M7 tracks (runs r18 and r19), so the
-# stacks under every other strap of a net are removed, and the rails keep one every 10.8 um.
-# The SRAMs' stacks, which start at M4 over the macros, stay.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-proc over_macro {x y macros} {
-    foreach box $macros {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-set rail_layers {V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7}
-set pitch [expr {round(10.8 * $dbu)}]
-set removed 0
-foreach name {VDD VSS} {
-    set stacked [expr {round(($name eq "VSS" ? 1.35 : 4.05) * $dbu)}]
-    foreach wire [[$block findNet $name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                set layer [[[$via getBottomLayer] getUpperLayer] getName]
-            } else {
-                set layer [[$box getTechLayer] getName]
-                if {[$box getDX] > $dbu || [$box getDY] > $dbu} continue
-            }
-            if {$layer ni $rail_layers} continue
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {abs((($x - $stacked) % $pitch + $pitch / 2) % $pitch - $pitch / 2) < $dbu} continue
-            if {[over_macro $x $y $macros]} continue
-            odb::dbSBox_destroy $box
-            incr removed
-        }
-    }
-}
-puts "power grid: $removed shapes of rail stacks removed"
 
 # SLIVER ARRAYS
 # Where an M9 strap straddles a macro's edge, the core mesh's M8 strap starts 40 nm past the

@@ -33,7 +33,8 @@ Causes
   macro straps need 0.5 um of spacing on a long run; the next grid makes them
   0.42 um, under the width at which the wide spacing applies.
 - Setup fell by 20 ps. The placed design already lost 9.6 ps, before the
-  clock tree and routing, so we took the stacks under every strap, one every
-  5.6 um of rail and twice those of r15, for the cause (r19 tests it).
+  clock tree and routing. We took the stacks under every strap, one every
+  5.6 um of rail and twice those of r15, for the cause; r19 and r20 showed
+  that they are not.
 
 The static drop of this grid is in r20.

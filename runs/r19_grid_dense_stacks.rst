@@ -32,10 +32,11 @@ Causes
 - Setup was lost before the clock tree again: the placed design had 14.7 ps
   less slack than r15's, and the global route 45 ps less. Both dense grids
   put a stack under every M9 strap, one every 5.4 to 5.6 um of rail, where
-  r15 had one every 10.8 um, and each stack takes short pieces of the M3 to
-  M7 tracks. The final grid keeps the dense M9 and M8 but removes the stacks
-  under every other strap, outside the macros, so that the rails keep one
-  every 10.8 um as in r15.
+  r15 had one every 10.8 um, so we suspected the stacks. A grid with the
+  stacks under every other strap removed (r20) placed with -4.2 ps, less
+  slack still, and read a higher drop, so the stacks are not the cause and
+  stay. Before the repair all four layouts stood within 25 ps of each other
+  (-302 to -327 ps); the repair ended 25 ps apart from one grid to the next.
 - Hold missed by 1.5 ps after routing. We did not trace it, since the
   layout was not kept.
 
