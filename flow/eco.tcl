@@ -3,53 +3,87 @@ set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
 
-# FIXES
-# Each entry changes the routed design in one place: {resize INSTANCE MASTER} gives a cell
-# another size or flavour, {delay PIN MASTER} puts a delay cell ahead of a load pin for hold.
-# Hold into the check memory's write data missed by 0.06 ps at FF after routing (RTL of the
-# kit-cell reset bypass), so one buffer goes ahead of that pin.
-set fixes {
-    {delay {u_core.u_check.u_bank_b_1.u_macro/wd_in[64]} BUFx2_ASAP7_75t_L}
+# REPAIR ON EXTRACTED WIRES
+# The last setup and hold misses are repaired on the routed design with extracted wires. Setup
+# gets 8 ps of margin, because the sign-off timer read the routed design of run r19 up to 4 ps
+# worse than the router's. Hold gets 1 ps, since sign-off read hold better than the flow (r16)
+# and the clock tree stage has already padded every end by 5 ps. Cells keep their places unless the legaliser must move them, and
+# every net whose pins changed or moved is routed again.
+read_extraction $build/reports/eco_before.spef
+set places {}
+set pins {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
 }
 
-# A net whose pins change or move loses its wires and is routed again.
+global_route -start_incremental
+
+# USEFUL SKEW
+# The queue counters of the output stage take out_status_ready through 14 cells against the
+# framer's budget, and the tree clocked them 45 ps before the mean (run r19), so their clock
+# pins get a buffer of their own. The repair below covers the paths that leave them.
+set late_registers {u_output.queue_used}
+set leaves {}
+foreach inst [$block getInsts] {
+    foreach prefix $late_registers {
+        if {[string first $prefix [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend leaves $leaf [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+        }
+    }
+}
+set skewed 0
+dict for {leaf clock_pins} $leaves {
+    insert_buffer -load_pins [get_pins $clock_pins] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name eco_skew -net_name eco_skew
+    incr skewed [llength $clock_pins]
+}
+puts "eco: $skewed clock pins on [dict size $leaves] leaves behind a skew buffer"
+
+if {[info exists ::env(REPAIR_TIMING_HOOK)]} {
+    source $::env(REPAIR_TIMING_HOOK)
+}
+repair_timing -setup -setup_margin 8
+repair_timing -hold -hold_margin 1
+detailed_placement
+
 set touched {}
-foreach fix $fixes {
-    lassign $fix kind target master
-    switch $kind {
-        resize {
-            set inst [$block findInst $target]
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                    lappend touched [$iterm getNet]
-                }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend touched [$iterm getNet]
             }
         }
-        delay {
-            lappend touched [[$block findITerm $target] getNet]
-            set cell [insert_buffer -load_pins [get_pins $target] -buffer_cell $master \
-                -buffer_name eco_delay -net_name eco_delay]
-            lappend touched [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
-        }
-        default {
-            error "eco: no fix of kind $kind"
-        }
     }
 }
-
-if {[llength $fixes]} {
-    global_route -start_incremental
-    detailed_placement
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco.drc.rpt -verbose 1
+    if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort $names]} {
+        lappend touched $net
+    }
 }
-puts "eco: [llength $fixes] fixes, [llength [lsort -unique $touched]] nets routed again"
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco.drc.rpt -verbose 1
+puts "eco: [llength $touched] nets routed again"
 
 report_stage eco extracted
 save_stage eco
