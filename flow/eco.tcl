@@ -27,8 +27,10 @@ global_route -start_incremental
 
 # USEFUL SKEW
 # The queue counters of the output stage take out_status_ready through 14 cells against the
-# framer's budget, and the tree clocked them 45 ps before the mean (run r19), so their clock
-# pins get a buffer of their own. The repair below covers the paths that leave them.
+# framer's budget, and the tree clocked them early (run r19), so their clock pins get a buffer
+# of their own. A BUFx2 took them 33 ps past the mean, beyond the 30 ps that the clock tree
+# check allows a port's registers, so the buffer is a BUFx4f. The repair below covers the paths
+# that leave them.
 set late_registers {u_output.queue_used}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -41,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 set skewed 0
 dict for {leaf clock_pins} $leaves {
-    insert_buffer -load_pins [get_pins $clock_pins] -buffer_cell BUFx2_ASAP7_75t_L \
+    insert_buffer -load_pins [get_pins $clock_pins] -buffer_cell BUFx4f_ASAP7_75t_L \
         -buffer_name eco_skew -net_name eco_skew
     incr skewed [llength $clock_pins]
 }
