@@ -54,26 +54,40 @@ pdngen
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SLIVER ARRAYS
-# Where an M9 strap straddles a macro's edge, the core mesh's M8 strap starts 40 nm past the
-# edge, under the strap's last 50 nm, and pdngen joins that sliver with a one-column V8 array
-# 41 nm from the macro grid's array (124 cut spacing markers in run r19). The sliver's strap is
-# joined at the next M9 strap, so the narrow arrays go.
-set slivers 0
+# ARRAYS AT THE MACRO EDGES
+# Where an M9 strap straddles a macro's east or west edge, the core mesh's M8 strap ends 40 nm
+# short of the edge and the macro grid's strap starts at it, and pdngen joins both to the M9
+# strap with arrays 41 nm apart (124 and 83 cut spacing markers in the trials). The core mesh's
+# array goes: its M8 strap is joined at the next M9 strap of its net.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set reach [expr {$dbu / 10}]
+set mesh_height [expr {round(0.4 * $dbu)}]
+set edge_arrays 0
 foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia]} continue
             set via [$box getBlockVia]
-            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
-            if {[$box getDX] < $dbu / 10 && [$box getDY] > $dbu / 4} {
-                odb::dbSBox_destroy $box
-                incr slivers
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8" || [$box getDY] != $mesh_height} continue
+            foreach macro $macros {
+                lassign $macro x0 y0 x1 y1
+                if {[$box yMax] < $y0 - $dbu || [$box yMin] > $y1 + $dbu} continue
+                if {abs([$box xMax] - $x0) < $reach || abs([$box xMin] - $x1) < $reach} {
+                    odb::dbSBox_destroy $box
+                    incr edge_arrays
+                    break
+                }
             }
         }
     }
 }
-puts "power grid: $slivers sliver arrays removed"
+puts "power grid: $edge_arrays core mesh arrays at macro edges removed"
 
 # The M8 straps over the macros at the west and east edges end on the die's edge, where
 # pdngen makes pins of them too. The chip feeds the block only through M9, so those go.
