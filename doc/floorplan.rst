@@ -190,6 +190,12 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
   the array's cuts. At 0.114 um it stood 17 nm from two of them, and the
   router's check marked 8,206 cut spacing faults (run r11); M9 straps of
   1.8 um, with 14 cuts across, gave 26,352 (run r18).
+- Where an M9 strap straddles a macro's east or west edge, the core mesh's
+  M8 strap ends 40 nm short of the edge and the macro grid's starts at it,
+  and pdngen joined both to the strap with V8 arrays 41 nm apart (124 router
+  markers in run r19). The grid script removes the core mesh's arrays within
+  0.1 um of a macro edge (665 of them); each such M8 strap stays joined at
+  its next M9 strap.
 - The M8 straps over the west and east macros end on the die's edge, where
   pdngen also makes pins of them. Only the M9 pins are kept, because the chip
   feeds the block through M9.
@@ -315,11 +321,17 @@ Routing
 - The kit's technology LEF gives no antenna rules and the library has no
   diode. The antenna check still runs after detailed routing, and any fault
   it finds is cured with metal bridges.
-- The ECO stage (``flow/eco.tcl``) holds a list of fixes to the routed design:
-  a new size or flavour for a cell, or a delay cell ahead of a pin for hold.
-  The nets whose pins change are routed again. It holds one fix: a BUFx2
-  ahead of one write-data pin of a check memory, whose hold missed by
-  0.06 ps at FF after routing (run r15).
+- The ECO stage (``flow/eco.tcl``) repairs the routed design on extracted
+  wires. The queue counters of the output stage (``u_output.queue_used``)
+  take ``out_status_ready`` through 14 cells against the framer's 340 ps
+  budget and missed setup by 4.1 ps in the sign-off timer (2.1 ps in the
+  router's) after routing. Their clock pins get a BUFx4f of their own, which
+  takes them from 6 ps to 29 ps after the mean arrival, inside the 30 ps that
+  the clock check allows a port's registers (a BUFx2 took them to 33 ps).
+  Setup is then repaired with 8 ps of margin, since the sign-off timer read
+  the routed design up to 4 ps worse than the router's, and hold with 1 ps.
+  Every net whose pins changed or whose cells moved is routed again (1,082
+  nets in run r22).
 - The final stage fills every gap in the rows with filler cells of the
   flavour beside it, and runs the router's design rule check and the antenna
   check once more.

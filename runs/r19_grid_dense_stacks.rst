@@ -27,8 +27,10 @@ Causes
   V8 cut spacing at the east and west edges of the macros. Where an M9 strap
   straddles a macro's edge, the core mesh's M8 strap starts 40 nm past the
   edge, under the strap's last 50 nm, and pdngen joins that sliver with a
-  one-column array 41 nm from the macro grid's array. The grid script now
-  removes such arrays (81 on the floorplan).
+  one-column array 41 nm from the macro grid's array. Removing the
+  one-column arrays alone left 83 markers where both arrays were wide, so
+  the grid script now removes every core mesh array within 0.1 um of a macro
+  edge (665 on the floorplan).
 - Setup was lost before the clock tree again: the placed design had 14.7 ps
   less slack than r15's, and the global route 45 ps less. Both dense grids
   put a stack under every M9 strap, one every 5.4 to 5.6 um of rail, where
