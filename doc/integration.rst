@@ -150,8 +150,10 @@ Scan). The functional ports keep their budgets in shift mode.
 The registers behind the ports stand within 30 ps of their clock's mean
 arrival at both corners, which the flow checks. In run r15 the worst were
 11.9 ps for ``llr_*``, 10.6 ps for ``out_*``, 5.6 ps for ``s_axi_*`` and
-23.5 ps for ``scan_in``, all at the slow corner. The pin order on each edge
-was fixed with the outline at RTL freeze.
+23.5 ps for ``scan_in``, all at the slow corner. The pin slots on M5 follow the supply grid,
+so the denser grid of run r22 moved the pins of the north and south edges
+against r15, and on the north edge their order too (section Pin table gives
+them as built). The M4 pins of the west and east edges kept their places.
 
 Power
 -----
@@ -475,38 +477,38 @@ pin                   direction  edge   layer  position (um)  order
 ``llr_valid``         input      west   M4     97.644         70
 ``scan_in[9]``        input      north  M5     152.940        1
 ``scan_in[8]``        input      north  M5     153.036        2
-``scan_en``           input      north  M5     161.100        3
-``scan_out[2]``       output     north  M5     169.260        4
-``scan_out[15]``      output     north  M5     169.356        5
-``scan_out[6]``       output     north  M5     169.452        6
-``scan_out[9]``       output     north  M5     169.548        7
-``scan_out[14]``      output     north  M5     169.644        8
-``clk``               input      north  M5     169.740        9
-``scan_out[0]``       output     north  M5     169.836        10
-``scan_out[1]``       output     north  M5     169.932        11
-``scan_out[11]``      output     north  M5     170.220        12
-``scan_out[3]``       output     north  M5     170.316        13
-``scan_out[4]``       output     north  M5     170.412        14
-``scan_out[10]``      output     north  M5     170.508        15
-``scan_out[5]``       output     north  M5     170.604        16
-``scan_out[13]``      output     north  M5     170.700        17
-``scan_out[12]``      output     north  M5     170.796        18
-``scan_out[7]``       output     north  M5     170.892        19
-``axi_clk``           input      north  M5     170.988        20
-``scan_out[8]``       output     north  M5     171.084        21
-``scan_in[7]``        input      north  M5     184.428        22
-``scan_in[6]``        input      north  M5     184.524        23
-``scan_in[5]``        input      north  M5     184.620        24
-``scan_in[4]``        input      north  M5     184.716        25
-``scan_in[3]``        input      north  M5     184.812        26
-``scan_in[2]``        input      north  M5     185.964        27
-``scan_in[1]``        input      north  M5     186.060        28
-``scan_in[15]``       input      north  M5     186.156        29
-``scan_in[14]``       input      north  M5     186.252        30
-``scan_in[13]``       input      north  M5     186.348        31
-``scan_in[12]``       input      north  M5     186.444        32
-``scan_in[11]``       input      north  M5     186.540        33
-``scan_in[10]``       input      north  M5     186.636        34
+``scan_in[7]``        input      north  M5     153.132        3
+``scan_in[6]``        input      north  M5     153.228        4
+``scan_in[5]``        input      north  M5     153.324        5
+``scan_in[4]``        input      north  M5     153.420        6
+``scan_in[3]``        input      north  M5     153.516        7
+``scan_in[2]``        input      north  M5     153.612        8
+``scan_in[1]``        input      north  M5     153.708        9
+``scan_in[15]``       input      north  M5     153.804        10
+``scan_en``           input      north  M5     162.540        11
+``scan_out[2]``       output     north  M5     169.260        12
+``scan_out[15]``      output     north  M5     169.356        13
+``scan_out[6]``       output     north  M5     169.452        14
+``scan_out[9]``       output     north  M5     169.548        15
+``scan_out[14]``      output     north  M5     169.644        16
+``scan_out[0]``       output     north  M5     169.836        17
+``scan_out[1]``       output     north  M5     170.028        18
+``scan_out[11]``      output     north  M5     170.124        19
+``scan_out[3]``       output     north  M5     170.220        20
+``clk``               input      north  M5     170.316        21
+``scan_out[4]``       output     north  M5     170.412        22
+``scan_out[10]``      output     north  M5     170.508        23
+``scan_out[5]``       output     north  M5     170.604        24
+``scan_out[13]``      output     north  M5     170.700        25
+``scan_out[12]``      output     north  M5     170.796        26
+``scan_out[7]``       output     north  M5     170.892        27
+``axi_clk``           input      north  M5     170.988        28
+``scan_out[8]``       output     north  M5     171.084        29
+``scan_in[14]``       input      north  M5     185.964        30
+``scan_in[13]``       input      north  M5     186.060        31
+``scan_in[12]``       input      north  M5     186.156        32
+``scan_in[11]``       input      north  M5     186.252        33
+``scan_in[10]``       input      north  M5     186.348        34
 ``scan_in[0]``        input      north  M5     186.732        35
 ``axi_rst_n``         input      north  M5     186.828        36
 ``rst_n``             input      north  M5     186.924        37
@@ -631,102 +633,102 @@ pin                   direction  edge   layer  position (um)  order
 ``s_axi_rdata[15]``   output     south  M5     308.844        17
 ``s_axi_rdata[16]``   output     south  M5     308.940        18
 ``s_axi_rdata[17]``   output     south  M5     309.036        19
-``s_axi_rdata[18]``   output     south  M5     309.132        20
-``s_axi_rdata[19]``   output     south  M5     309.228        21
-``s_axi_rdata[1]``    output     south  M5     309.324        22
-``s_axi_rdata[20]``   output     south  M5     309.420        23
-``s_axi_rdata[21]``   output     south  M5     309.516        24
-``s_axi_rdata[22]``   output     south  M5     309.612        25
-``s_axi_rdata[23]``   output     south  M5     309.708        26
-``s_axi_rdata[24]``   output     south  M5     309.804        27
-``s_axi_rdata[25]``   output     south  M5     309.900        28
-``s_axi_rdata[26]``   output     south  M5     309.996        29
-``s_axi_rdata[27]``   output     south  M5     310.092        30
-``s_axi_rdata[28]``   output     south  M5     310.188        31
-``s_axi_rdata[29]``   output     south  M5     310.284        32
-``s_axi_rdata[2]``    output     south  M5     310.380        33
-``s_axi_rdata[30]``   output     south  M5     310.476        34
-``s_axi_rdata[31]``   output     south  M5     310.572        35
-``s_axi_rdata[3]``    output     south  M5     310.668        36
-``s_axi_rdata[4]``    output     south  M5     310.764        37
-``s_axi_rdata[5]``    output     south  M5     310.860        38
-``s_axi_rdata[6]``    output     south  M5     310.956        39
-``s_axi_rdata[7]``    output     south  M5     311.052        40
-``s_axi_rdata[8]``    output     south  M5     311.148        41
-``s_axi_rdata[9]``    output     south  M5     311.244        42
-``s_axi_wdata[0]``    input      south  M5     311.340        43
-``s_axi_bready``      input      south  M5     311.436        44
-``s_axi_wdata[10]``   input      south  M5     311.532        45
-``s_axi_wdata[11]``   input      south  M5     311.628        46
-``s_axi_wdata[12]``   input      south  M5     311.724        47
-``s_axi_wdata[13]``   input      south  M5     311.820        48
-``s_axi_awaddr[11]``  input      south  M5     311.916        49
-``s_axi_bvalid``      output     south  M5     312.012        50
-``s_axi_wdata[14]``   input      south  M5     312.108        51
-``s_axi_wdata[15]``   input      south  M5     312.204        52
-``s_axi_awaddr[10]``  input      south  M5     312.300        53
-``s_axi_wdata[16]``   input      south  M5     312.396        54
-``s_axi_awvalid``     input      south  M5     312.492        55
-``s_axi_awready``     output     south  M5     312.588        56
-``s_axi_rready``      input      south  M5     312.684        57
-``s_axi_rvalid``      output     south  M5     312.780        58
-``s_axi_wdata[17]``   input      south  M5     312.876        59
-``s_axi_arvalid``     input      south  M5     312.972        60
-``s_axi_wdata[18]``   input      south  M5     313.068        61
-``s_axi_wdata[19]``   input      south  M5     313.164        62
-``s_axi_arready``     output     south  M5     313.260        63
-``s_axi_araddr[9]``   input      south  M5     313.356        64
-``s_axi_araddr[7]``   input      south  M5     313.452        65
-``s_axi_araddr[6]``   input      south  M5     313.548        66
-``s_axi_araddr[8]``   input      south  M5     313.644        67
-``s_axi_awaddr[7]``   input      south  M5     313.740        68
-``s_axi_awaddr[6]``   input      south  M5     313.836        69
-``s_axi_awaddr[8]``   input      south  M5     313.932        70
-``s_axi_awaddr[9]``   input      south  M5     314.028        71
-``s_axi_wdata[1]``    input      south  M5     314.124        72
-``s_axi_wdata[20]``   input      south  M5     314.220        73
-``s_axi_wdata[21]``   input      south  M5     314.316        74
-``s_axi_wdata[22]``   input      south  M5     314.412        75
-``s_axi_wdata[23]``   input      south  M5     314.508        76
-``s_axi_wdata[24]``   input      south  M5     314.604        77
-``s_axi_wdata[25]``   input      south  M5     314.700        78
-``s_axi_wdata[26]``   input      south  M5     314.796        79
-``s_axi_bresp[0]``    output     south  M5     314.892        80
-``s_axi_bresp[1]``    output     south  M5     314.988        81
-``s_axi_rresp[0]``    output     south  M5     315.084        82
-``s_axi_rresp[1]``    output     south  M5     315.180        83
-``s_axi_wdata[27]``   input      south  M5     315.276        84
-``s_axi_wdata[28]``   input      south  M5     315.372        85
-``s_axi_wdata[29]``   input      south  M5     315.468        86
-``s_axi_wdata[2]``    input      south  M5     315.564        87
-``s_axi_wdata[30]``   input      south  M5     315.660        88
-``s_axi_wdata[31]``   input      south  M5     315.756        89
-``s_axi_wdata[3]``    input      south  M5     316.044        90
-``s_axi_wdata[4]``    input      south  M5     316.140        91
-``s_axi_wdata[5]``    input      south  M5     316.236        92
-``s_axi_wdata[6]``    input      south  M5     316.332        93
-``s_axi_wdata[7]``    input      south  M5     316.428        94
-``s_axi_wdata[8]``    input      south  M5     316.524        95
-``s_axi_wdata[9]``    input      south  M5     316.620        96
-``s_axi_wready``      output     south  M5     316.716        97
-``s_axi_wstrb[0]``    input      south  M5     316.812        98
-``s_axi_wstrb[1]``    input      south  M5     316.908        99
-``s_axi_wstrb[2]``    input      south  M5     317.004        100
-``s_axi_wstrb[3]``    input      south  M5     317.100        101
-``s_axi_wvalid``      input      south  M5     317.196        102
-``s_axi_araddr[0]``   input      south  M5     334.284        103
-``s_axi_araddr[1]``   input      south  M5     334.380        104
-``s_axi_awaddr[0]``   input      south  M5     334.476        105
-``s_axi_awaddr[1]``   input      south  M5     334.572        106
+``s_axi_rdata[18]``   output     south  M5     309.324        20
+``s_axi_rdata[19]``   output     south  M5     309.420        21
+``s_axi_rdata[1]``    output     south  M5     309.516        22
+``s_axi_rdata[20]``   output     south  M5     309.612        23
+``s_axi_rdata[21]``   output     south  M5     309.708        24
+``s_axi_rdata[22]``   output     south  M5     309.804        25
+``s_axi_rdata[23]``   output     south  M5     309.900        26
+``s_axi_rdata[24]``   output     south  M5     309.996        27
+``s_axi_rdata[25]``   output     south  M5     310.092        28
+``s_axi_rdata[26]``   output     south  M5     310.188        29
+``s_axi_rdata[27]``   output     south  M5     310.284        30
+``s_axi_rdata[28]``   output     south  M5     310.380        31
+``s_axi_rdata[29]``   output     south  M5     310.476        32
+``s_axi_rdata[2]``    output     south  M5     310.572        33
+``s_axi_rdata[30]``   output     south  M5     310.668        34
+``s_axi_rdata[31]``   output     south  M5     310.764        35
+``s_axi_rdata[3]``    output     south  M5     310.860        36
+``s_axi_rdata[4]``    output     south  M5     310.956        37
+``s_axi_rdata[5]``    output     south  M5     311.052        38
+``s_axi_rdata[6]``    output     south  M5     311.148        39
+``s_axi_rdata[7]``    output     south  M5     311.244        40
+``s_axi_rdata[8]``    output     south  M5     311.340        41
+``s_axi_bready``      input      south  M5     311.436        42
+``s_axi_rdata[9]``    output     south  M5     311.532        43
+``s_axi_wdata[0]``    input      south  M5     311.628        44
+``s_axi_wdata[10]``   input      south  M5     311.724        45
+``s_axi_wdata[11]``   input      south  M5     311.820        46
+``s_axi_awaddr[11]``  input      south  M5     311.916        47
+``s_axi_bvalid``      output     south  M5     312.012        48
+``s_axi_wdata[12]``   input      south  M5     312.108        49
+``s_axi_wdata[13]``   input      south  M5     312.204        50
+``s_axi_awaddr[10]``  input      south  M5     312.300        51
+``s_axi_wdata[14]``   input      south  M5     312.396        52
+``s_axi_awvalid``     input      south  M5     312.492        53
+``s_axi_awready``     output     south  M5     312.588        54
+``s_axi_rready``      input      south  M5     312.684        55
+``s_axi_rvalid``      output     south  M5     312.780        56
+``s_axi_wdata[15]``   input      south  M5     312.876        57
+``s_axi_arvalid``     input      south  M5     312.972        58
+``s_axi_wdata[16]``   input      south  M5     313.068        59
+``s_axi_wdata[17]``   input      south  M5     313.164        60
+``s_axi_arready``     output     south  M5     313.260        61
+``s_axi_araddr[9]``   input      south  M5     313.356        62
+``s_axi_araddr[7]``   input      south  M5     313.452        63
+``s_axi_araddr[6]``   input      south  M5     313.548        64
+``s_axi_araddr[8]``   input      south  M5     313.644        65
+``s_axi_awaddr[7]``   input      south  M5     313.740        66
+``s_axi_awaddr[6]``   input      south  M5     313.836        67
+``s_axi_awaddr[8]``   input      south  M5     313.932        68
+``s_axi_awaddr[9]``   input      south  M5     314.028        69
+``s_axi_wdata[18]``   input      south  M5     314.124        70
+``s_axi_wdata[19]``   input      south  M5     314.220        71
+``s_axi_wdata[1]``    input      south  M5     314.316        72
+``s_axi_wdata[20]``   input      south  M5     314.412        73
+``s_axi_wdata[21]``   input      south  M5     314.700        74
+``s_axi_wdata[22]``   input      south  M5     314.796        75
+``s_axi_bresp[0]``    output     south  M5     314.892        76
+``s_axi_bresp[1]``    output     south  M5     314.988        77
+``s_axi_rresp[0]``    output     south  M5     315.084        78
+``s_axi_rresp[1]``    output     south  M5     315.180        79
+``s_axi_wdata[23]``   input      south  M5     315.276        80
+``s_axi_wdata[24]``   input      south  M5     315.372        81
+``s_axi_wdata[25]``   input      south  M5     315.468        82
+``s_axi_wdata[26]``   input      south  M5     315.564        83
+``s_axi_wdata[27]``   input      south  M5     315.660        84
+``s_axi_wdata[28]``   input      south  M5     315.756        85
+``s_axi_wdata[29]``   input      south  M5     315.852        86
+``s_axi_wdata[2]``    input      south  M5     315.948        87
+``s_axi_wdata[30]``   input      south  M5     316.044        88
+``s_axi_wdata[31]``   input      south  M5     316.140        89
+``s_axi_wdata[3]``    input      south  M5     316.236        90
+``s_axi_wdata[4]``    input      south  M5     316.332        91
+``s_axi_wdata[5]``    input      south  M5     316.428        92
+``s_axi_wdata[6]``    input      south  M5     316.524        93
+``s_axi_wdata[7]``    input      south  M5     316.620        94
+``s_axi_wdata[8]``    input      south  M5     316.716        95
+``s_axi_wdata[9]``    input      south  M5     316.812        96
+``s_axi_wready``      output     south  M5     316.908        97
+``s_axi_wstrb[0]``    input      south  M5     317.004        98
+``s_axi_wstrb[1]``    input      south  M5     317.100        99
+``s_axi_wstrb[2]``    input      south  M5     317.196        100
+``s_axi_wstrb[3]``    input      south  M5     317.292        101
+``s_axi_wvalid``      input      south  M5     317.388        102
+``s_axi_araddr[0]``   input      south  M5     334.668        103
+``s_axi_araddr[1]``   input      south  M5     334.764        104
+``s_axi_awaddr[0]``   input      south  M5     334.860        105
+``s_axi_awaddr[1]``   input      south  M5     334.956        106
 ====================  =========  =====  =====  =============  =====
 
 Supply pins and the straps of their nets:
 
-=======  =========  =========================================  ====================
-supply   direction  pin shapes                                 straps in the layout
-=======  =========  =========================================  ====================
-``VDD``  inout      503 on M1, 503 on M2, 105 on M8, 31 on M9  339 on M8, 31 on M9
-``VSS``  inout      504 on M1, 504 on M2, 106 on M8, 32 on M9  341 on M8, 32 on M9
-=======  =========  =========================================  ====================
+=======  =========  ==========  ====================
+supply   direction  pin shapes  straps in the layout
+=======  =========  ==========  ====================
+``VDD``  inout      63 on M9    1116 on M8, 63 on M9
+``VSS``  inout      63 on M9    1135 on M8, 63 on M9
+=======  =========  ==========  ====================
 
 .. pin table end
