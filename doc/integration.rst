@@ -48,24 +48,23 @@ Insertion delay
 
 The specification holds the core insertion delay to at most 380 ps at the
 slow corner, so that the chip can balance the block with the DSP and the
-framer. The flow's clock report of run r15 gives these arrivals on the
-routed and extracted design, with the derates. Each register's arrival is
-taken midway between its early and its late arrival.
+framer. The flow's clock report of run r22, the release build, gives these
+arrivals on the routed and extracted design, with the derates. A mean takes
+each register midway between its early and its late arrival; a range runs
+from the earliest early to the latest late arrival.
 
 ==================================  ===================  ===================
-figure (run r15)                    SS                   FF
+figure (run r22)                    SS                   FF
 ==================================  ===================  ===================
-``clk``, mean at the registers      306.9 ps             192.5 ps
-``clk``, registers                  269.6 to 357.6 ps    168.0 to 222.6 ps
-``clk``, SRAM clock pins            274.8 to 340.2 ps    171.7 to 209.0 ps
-``axi_clk``, mean at the registers  308.7 ps             198.1 ps
-``axi_clk``, registers              280.5 to 336.5 ps    181.1 to 217.9 ps
+``clk``, mean at the registers      306.2 ps             193.9 ps
+``clk``, registers                  260.4 to 364.5 ps    169.1 to 231.7 ps
+``clk``, SRAM clock pins            265.2 to 343.8 ps    169.3 to 218.3 ps
+``axi_clk``, mean at the registers  299.8 ps             194.7 ps
+``axi_clk``, registers              274.7 to 325.4 ps    178.3 to 213.8 ps
 ==================================  ===================  ===================
 
-The latest arrival at the slow corner (357.6 ps) is 22.4 ps inside the
-limit. The sign-off run r16 timed the same layout and gave mean arrivals of
-312.7 ps (SS), 238.9 ps (TT) and 197.3 ps (FF) for ``clk``, and 315.2 ps,
-244.8 ps and 204.0 ps for ``axi_clk``. The timing models carry the built
+The latest arrival at the slow corner (364.5 ps) is 15.5 ps inside the
+limit. The timing models carry the built
 tree, so the top's timer sees these delays in the models' arcs.
 
 Shift mode
@@ -148,9 +147,12 @@ The reset pins and the scan controls have no budget (sections Resets and
 Scan). The functional ports keep their budgets in shift mode.
 
 The registers behind the ports stand within 30 ps of their clock's mean
-arrival at both corners, which the flow checks. In run r15 the worst were
-11.9 ps for ``llr_*``, 10.6 ps for ``out_*``, 5.6 ps for ``s_axi_*`` and
-23.5 ps for ``scan_in``, all at the slow corner. The pin slots on M5 follow the supply grid,
+arrival at both corners, which the flow checks. In run r22 the worst were
+24.9 ps early for ``llr_*``, 29.4 ps late for ``out_*``, 5.4 ps for
+``s_axi_*`` and 16.4 ps for ``scan_in``. The ``out_*`` figure is that of the
+output queue counters, whose clock pins the ECO stage puts behind a buffer
+of their own, because ``out_status_ready`` reaches them through 14 cells
+(floorplan notes, section Routing). The pin slots on M5 follow the supply grid,
 so the denser grid of run r22 moved the pins of the north and south edges
 against r15, and on the north edge their order too (section Pin table gives
 them as built). The M4 pins of the west and east edges kept their places.
@@ -231,9 +233,10 @@ port           dir    width  shift                                  function
 ``scan_out``   out    16     chain outputs                          follows the last flop
 =============  =====  =====  =====================================  ===========
 
-The lengths below are those of run r15. Later layouts stitch every chain
-again along the clock tree after the tree is built (floorplan notes, section
-Scan chains). The chip's test logic must take the lengths from the chain
+The lengths below are those of runs r15 and r22 alike. Since r19 every chain
+is stitched again along the clock tree after the tree is built (floorplan
+notes, section Scan chains), which keeps each chain's flops and changes their
+order. The chip's test logic must take the lengths from the chain
 order that the layout being handed over wrote.
 
 ==========  ===========  ============  ===============  =======  ===========
@@ -247,7 +250,7 @@ chain       flops on     lockup latch  flops on         length   ``scan_out``
 - The SDFH flops have QN only, so a chain inverts at every stage. Flop k of
   a chain, counted from 0 at ``scan_in``, holds the bit shifted in inverted
   k times, and ``scan_out`` shows it inverted once for every flop of the
-  chain. Every length in run r15 is even, so ``scan_out[n]`` shows the bit
+  chain. Every length is even, so ``scan_out[n]`` shows the bit
   applied to ``scan_in[n]`` uninverted, as many cycles later as the chain
   has flops.
 - Chain 15 passes from ``clk`` to ``axi_clk`` through a lockup latch

@@ -34,9 +34,9 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.13
 # MACRO GRIDS
 # The SRAMs' supply pins are horizontal M4 stripes across the whole macro, VSS and VDD in turn
 # every 0.384 um. Stacks join every stripe to each M9 strap of its net that crosses it, with
-# four cuts a level. With as many as the crossing holds (five), the drop analysis read 13.9%
-# at a south SRAM and 4.2% in the north middle channel on VDD, against 4.2% and 2.1% with four
-# (run r20). pdngen's default array puts the V6 cuts of a stack 34 nm apart where the deck wants 45 nm, so
+# two cuts a level, as many as the deck allows: the stack's M7 pad may be at most 0.64 um wide
+# across, and four cuts made it 255 times too wide in the sign-off DRC (run r22). pdngen's
+# default array puts the V6 cuts of a stack 34 nm apart where the deck wants 45 nm, so
 # the cut pitch is set here.
 # Over the macros the M8 straps are centred on every third stripe of their net, so that the
 # stacks of the other net pass between them, and are narrow enough for three rows of V8 cuts,
@@ -45,7 +45,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.13
 foreach {name orients offset} {sram_upright {R0 MY} 0.048 sram_mirrored {R180 MX} 0.240} {
     define_pdn_grid -name $name -macro -cells {fakeram7_.*} -orient $orients -voltage_domains CORE
     add_pdn_stripe -grid $name -layer M8 -width 0.42 -spacing 0.732 -pitch 2.304 -offset $offset -starts_with GROUND
-    add_pdn_connect -grid $name -layers {M4 M9} -max_columns 4 -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $name -layers {M4 M9} -max_columns 2 -cut_pitch {0.34 0.08}
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.13
 }
 
