@@ -16,3 +16,8 @@ r14,ce31282,100703,339.984 x 315.63,sign-off run on r13 (stopped before ir and c
 r15,2943005,100276,339.984 x 315.63,final (ECO buffer; GDS; views),20.5,0.0,2.4,0,0,65389,15.2,r15_reset_bypass.rst
 r16,2943005,100276,339.984 x 315.63,sign-off run on r15 (whole; FAIL: crossings entry; ir),16.9,0.0,3.2,0,0 (deck),65389,15.2,r16_full_signoff.rst
 r17,2943005,100276,339.984 x 315.63,sign-off run on r15 (whole; FAIL: ir only),16.9,0.0,3.2,0,0 (deck),65389,15.2,r16_full_signoff.rst
+r18,2943005,100276,339.984 x 315.63,final (first dense grid: M9 1.8 um every 5.6 um; not kept),-0.0,-0.0,2.6,0,26366,,,r18_grid_wide_m9.rst
+r19,2943005,100276,339.984 x 315.63,final (second dense grid: M9 1.7 um every 5.4 um; scan re-stitch; not kept),-2.1,-3.4,-1.5,0,124,,,r19_grid_dense_stacks.rst
+r20,2943005,100276,339.984 x 315.63,static drop analysis of each grid on r15's layout (no flow run),,,,,,,,r20_grid_drop_analysis.rst
+r21,2943005,100276,339.984 x 315.63,cts (scan re-stitch along the tree on r15's placed design),-6.0,,5.1,,,,,r21_scan_restitch.rst
+r22,2943005,100276,339.984 x 315.63,sign-off from a clean checkout (stopped: drc M7.W.2 at the SRAM stacks),8.5,0.0,7.2,0,255 (deck),,14.5,r22_signoff_stack_width.rst
