@@ -141,8 +141,8 @@ and cut resistances (M1 1.27, M2 0.83, M7 to M9 0.40 ohm a square; V1 to V3
   5.4 um of rail drops J L^2 r / 8 = 0.2 mV.
 - SRAM connection, 2 mV. A macro's 7.1 mA enters over its 110 M4 stripes of
   each net. With stacks at every crossing of a stripe with an M9 strap of its
-  net (six straps over a macro), 660 stacks of four cuts a level, 11.6 ohm
-  each, share it, and the stacks drop 0.1 mV. The spread above the macros in M8 and M9 is the
+  net (six straps over a macro), 660 stacks of two cuts a level, 23 ohm
+  each, share it, and the stacks drop 0.3 mV. The spread above the macros in M8 and M9 is the
   larger part, and it counts in the first share.
 
 From those shares:
@@ -178,9 +178,11 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
   r15, the drop analysis read 3.4% at the worst cell against 2.1%, and the
   placed design had no more slack (run r20), so every strap keeps its stacks.
 - The macros' M4 stripes join every M9 strap of their net that crosses them,
-  with four cuts a level at a cut pitch of 0.34 by 0.08 um. The crossing
-  holds five, but with five the drop analysis read 13.9% at a south SRAM on
-  VDD, against 4.2% with four (run r20). We have not found why.
+  with two cuts a level at a cut pitch of 0.34 by 0.08 um. Two are as many
+  as the deck allows: with four the stack's M7 pad was 1.1 um across, where
+  the deck allows 0.64 um on M7 (255 markers in the sign-off DRC of run r22).
+  With five the drop analysis also read 13.9% at a south SRAM on VDD, against
+  4.2% with four (run r20); we have not found why.
   pdngen's default array put the two V6 cuts 34 nm apart, where the deck
   wants 45 nm (231 markers in the sign-off DRC of run r14). pdngen drops the
   stacks that would touch a macro's signal pins at its pin edge.
@@ -325,13 +327,14 @@ Routing
   wires. The queue counters of the output stage (``u_output.queue_used``)
   take ``out_status_ready`` through 14 cells against the framer's 340 ps
   budget and missed setup by 4.1 ps in the sign-off timer (2.1 ps in the
-  router's) after routing. Their clock pins get a BUFx4f of their own, which
-  takes them from 6 ps to 29 ps after the mean arrival, inside the 30 ps that
-  the clock check allows a port's registers (a BUFx2 took them to 33 ps).
-  Setup is then repaired with 8 ps of margin, since the sign-off timer read
-  the routed design up to 4 ps worse than the router's, and hold with 1 ps.
-  Every net whose pins changed or whose cells moved is routed again (1,082
-  nets in run r22).
+  router's) after routing in run r19. Their clock pins get a BUFx4f of their
+  own, which took them from 6 ps to 29 ps after the mean arrival in run r22,
+  inside the 30 ps that the clock check allows a port's registers (a BUFx2
+  took them to 33 ps). Setup is then repaired with 8 ps of margin, since the
+  sign-off timer read the routed design up to 4 ps worse than the router's,
+  and hold with 1 ps. Every net whose pins changed or whose cells moved is
+  routed again (1,058 nets in run r23, where the counters ended 25.3 ps
+  after the mean).
 - The final stage fills every gap in the rows with filler cells of the
   flavour beside it, and runs the router's design rule check and the antenna
   check once more.
