@@ -54,7 +54,7 @@ SETTINGS_final = $(LAYOUT_SETTINGS)
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.files
-	@{ cat $@.files; echo '$(SETTINGS_$*)'; } | sha256sum > $@.new
+	@{ cat $@.files; echo '$(strip $(SETTINGS_$*))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/synth.v
