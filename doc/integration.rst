@@ -48,22 +48,22 @@ Insertion delay
 
 The specification holds the core insertion delay to at most 380 ps at the
 slow corner, so that the chip can balance the block with the DSP and the
-framer. The flow's clock report of run r22, the release build, gives these
+framer. The flow's clock report of run r23, the release build, gives these
 arrivals on the routed and extracted design, with the derates. A mean takes
 each register midway between its early and its late arrival; a range runs
 from the earliest early to the latest late arrival.
 
 ==================================  ===================  ===================
-figure (run r22)                    SS                   FF
+figure (run r23)                    SS                   FF
 ==================================  ===================  ===================
-``clk``, mean at the registers      306.2 ps             193.9 ps
-``clk``, registers                  260.4 to 364.5 ps    169.1 to 231.7 ps
-``clk``, SRAM clock pins            265.2 to 343.8 ps    169.3 to 218.3 ps
-``axi_clk``, mean at the registers  299.8 ps             194.7 ps
-``axi_clk``, registers              274.7 to 325.4 ps    178.3 to 213.8 ps
+``clk``, mean at the registers      300.1 ps             188.4 ps
+``clk``, registers                  262.1 to 351.5 ps    163.1 to 222.5 ps
+``clk``, SRAM clock pins            267.0 to 331.8 ps    163.9 to 211.1 ps
+``axi_clk``, mean at the registers  295.3 ps             190.5 ps
+``axi_clk``, registers              270.8 to 320.1 ps    175.0 to 207.0 ps
 ==================================  ===================  ===================
 
-The latest arrival at the slow corner (364.5 ps) is 15.5 ps inside the
+The latest arrival at the slow corner (351.5 ps) is 28.5 ps inside the
 limit. The timing models carry the built
 tree, so the top's timer sees these delays in the models' arcs.
 
@@ -147,13 +147,13 @@ The reset pins and the scan controls have no budget (sections Resets and
 Scan). The functional ports keep their budgets in shift mode.
 
 The registers behind the ports stand within 30 ps of their clock's mean
-arrival at both corners, which the flow checks. In run r22 the worst were
-24.9 ps early for ``llr_*``, 29.4 ps late for ``out_*``, 5.4 ps for
-``s_axi_*`` and 16.4 ps for ``scan_in``. The ``out_*`` figure is that of the
+arrival at both corners, which the flow checks. In run r23 the worst were
+11.2 ps for ``llr_*``, 25.3 ps for ``out_*``, 2.6 ps for ``s_axi_*`` and
+17.2 ps for ``scan_in``, all late and at the slow corner. The ``out_*`` figure is that of the
 output queue counters, whose clock pins the ECO stage puts behind a buffer
 of their own, because ``out_status_ready`` reaches them through 14 cells
 (floorplan notes, section Routing). The pin slots on M5 follow the supply grid,
-so the denser grid of run r22 moved the pins of the north and south edges
+so the denser grid of run r23 moved the pins of the north and south edges
 against r15, and on the north edge their order too (section Pin table gives
 them as built). The M4 pins of the west and east edges kept their places.
 
@@ -233,7 +233,7 @@ port           dir    width  shift                                  function
 ``scan_out``   out    16     chain outputs                          follows the last flop
 =============  =====  =====  =====================================  ===========
 
-The lengths below are those of runs r15 and r22 alike. Since r19 every chain
+The lengths below are those of runs r15 and r23 alike. Since r19 every chain
 is stitched again along the clock tree after the tree is built (floorplan
 notes, section Scan chains), which keeps each chain's flops and changes their
 order. The chip's test logic must take the lengths from the chain
