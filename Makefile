@@ -245,12 +245,13 @@ IR_DEF ?= $(BUILD)/final.def
 IR_POWER ?= $(SIGNOFF_OUT)/full/power/instances.tsv
 IR_OUT ?= $(BUILD)/ir
 IR_FEEDS ?= signoff/$(TOP).feeds.toml
+IR_IDEAL ?=
 
 ir:
 	@test -f $(IR_POWER) || { echo "ir: no power report at $(IR_POWER)" >&2; exit 1; }
 	@mkdir -p $(IR_OUT)
 	@pids=""; for net in VDD VSS; do \
-	    IR_NETS=$$net IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_FEEDS) \
+	    IR_NETS=$$net IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_FEEDS) IR_IDEAL="$(IR_IDEAL)" \
 	    IR_LIMITS=signoff/$(TOP).limits.toml openroad -no_init -no_splash -threads 1 -exit flow/ir.tcl \
 	        > $(IR_OUT)/$$net.log 2>&1 & pids="$$pids $$!"; \
 	done; \

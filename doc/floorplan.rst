@@ -145,6 +145,32 @@ and cut resistances (M1 1.27, M2 0.83, M7 to M9 0.40 ohm a square; V1 to V3
   each, share it, and the stacks drop 0.3 mV. The spread above the macros in M8 and M9 is the
   larger part, and it counts in the first share.
 
+The flow's drop analysis of the release layout (run r23, ``make ir`` on the
+sign-off power report, 193.7 mW) splits the drop by taking layers as
+lossless: the stack layers (V2 to V7, M3 to M7) and then the rails (M1, V1,
+M2) as well. What is left is the spread through M8 and M9. The worst cell
+moves between the three analyses, so its shares are approximate.
+
+==================================  ========  ===============  ===============
+share                               planned   median cell      worst cell
+==================================  ========  ===============  ===============
+spread through M8 and M9            9 mV      0.7 mV           10.2 mV
+rails                               1 mV      3.6 mV           1.8 mV
+stacks, SRAM connection             2 + 2 mV  1.4 mV           3.5 mV
+all (VDD)                           14 mV     5.7 mV           15.5 mV
+==================================  ========  ===============  ===============
+
+The worst SRAM (the north-west 64x256 on VDD) reads 29.9 mV, 19.6 mV with
+the stack layers lossless. Two findings differ from the derivation. The
+mesh spreads the current better than the sheet estimate, and the rails and
+stacks, planned at 3 mV, carry most of the median cell's drop. The corner
+SRAMs, 95 um from their rail's nearest bump, stay above 2% with any of the
+three grids that we built (run r20), and the worst cells sit at 2.2% and
+2.4%. ``doc/images/drop_map.png`` is the drop map of that analysis, written by
+``scripts/ir_summary.py``: VDD left, VSS right, the worst drop in each 2 um
+square, dark blue for none (and the macros, which have no cell pins),
+olive at 1%, red at 2% and white above.
+
 From those shares:
 
 ===========  =================================================================

@@ -18,8 +18,13 @@ set tech [ord::get_db_tech]
 # times each layer's least width. The platform gives M8 and M9 none, so they take M7's.
 set sheet {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401}
 set cut {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+# IR_IDEAL names layers taken as lossless, to split the drop into its shares.
+set ideal [expr {[info exists ::env(IR_IDEAL)] ? $::env(IR_IDEAL) : {}}]
 dict for {layer ohms} [dict merge $sheet $cut] {
-    [$tech findLayer $layer] setResistance $ohms
+    [$tech findLayer $layer] setResistance [expr {$layer in $ideal ? 1e-4 : $ohms}]
+}
+if {[llength $ideal]} {
+    puts "ir: lossless layers $ideal"
 }
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
