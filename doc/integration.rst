@@ -166,35 +166,30 @@ corner. Its only supply pins are the M9 straps, 1.7 um wide, ``VSS`` and
 chip connects to them from above. M8 carries the block's internal mesh and
 is not a pin.
 
-Note that the layout of run r15, from which the present views were written,
-still has the earlier grid. There the M9 straps are 1.6 um wide with each
-net every 10.8 um, and ``VDD`` and ``VSS`` also have pin shapes on M1, M2
-and M8 (section Pin table).
-
 Workload power
 ~~~~~~~~~~~~~~
 
-The figures below come from the sign-off power report of run r16, on the
-activity of the testbench's sustained workload, recounted with the SRAM
-figures that the sign-off configuration now holds. They will be replaced by
-the figures of the next sign-off run. They are estimates, because the SRAMs
-have an abstract model with typical timing only.
+The figures below come from the sign-off power report of run r23, the
+release layout, on the activity of the testbench's sustained workload. The
+sign-off power check wrote the report and then refused the memory figure of
+the 64x256 SRAM (README, section What is closed and what is open), so the
+memory figures are added here as the limits state them. The figures are
+estimates, because the SRAMs have an abstract model with typical timing only.
 
 =========================================  ===========
-figure (run r16, recounted)                TT, 0.7 V
+figure (run r23)                           TT, 0.7 V
 =========================================  ===========
-workload power                             191.7 mW
+workload power                             193.7 mW
 of it in the 18 SRAMs                      85.1 mW
-of it in the standard cells                106.6 mW
-current per rail                           274 mA
+of it in the standard cells                108.6 mW
+current per rail                           277 mA
 =========================================  ===========
 
 Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
 the specification's memory figure, which adds 0.85 mW to each
-fakeram7_256x256 and nothing to each fakeram7_64x256. The sign-off run r16
-itself added 5 mW and 2.5 mW and reported 256.5 mW, of it 149.9 mW in the
-SRAMs. How the current is spread over the bumps, and the peak current, are
-not known, as only static power has been analysed.
+fakeram7_256x256 and nothing to each fakeram7_64x256. How the current is
+spread over the bumps, and the peak current, are not known, as only static
+power has been analysed.
 
 Static drop
 ~~~~~~~~~~~
@@ -211,9 +206,21 @@ The chip's own drop, from its bumps down to those M9 straps, adds to the
 block's and is the chip's to budget. The block's analysis uses the whole
 2%, so none of it is left for the chip's grid.
 
-In run r16 the block missed its limit, with 27.3% on ``VDD`` and 23.6% on
-``VSS``, on the earlier grid and with the SRAMs counted as that run counted
-them. The figures of the next sign-off run will replace these.
+The block misses its limit at the corner SRAMs of the north row. The
+flow's own analysis of run r23, on the power above at the same feed points
+and with the sign-off's resistances, reads:
+
+===========  ===================  ===================  ============
+rail         worst SRAM           worst cell           median cell
+===========  ===================  ===================  ============
+``VDD``      29.9 mV, 4.3%        15.5 mV, 2.2%        5.7 mV
+``VSS``      29.9 mV, 4.3%        16.5 mV, 2.4%        5.7 mV
+===========  ===================  ===================  ============
+
+The worst SRAMs are the north-west 64x256 on ``VDD`` and the north-east one
+on ``VSS``, 95 um from the nearest bump of their rail. A bump of each rail
+nearer the north corners, which the bump plan does not have, would help
+them most. The sign-off command has not judged the drop of this layout.
 
 Scan
 ----
@@ -362,33 +369,36 @@ hide a miss, and the two timers differ by more than 2 ps on a few gates (see
 below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
 that the model never takes more than that of the top's margin.
 
-On the routed design of run r15 the check compared 1,208 arcs at each
-corner, in about five minutes a corner. With one tolerance of 2 ps both ways
-it failed as below; with the bound for pessimism every one of these arcs
-passes, since each is pessimistic:
+On the release layout of run r23 the check compared 1,208 arcs at each
+corner, in about five minutes a corner, and found no fault:
 
 ======  ==========================  ===========================  ======
 corner  worst difference            arc                          faults
 ======  ==========================  ===========================  ======
-SS      +10.55 ps (207.63, 197.08)  ``s_axi_araddr[10]`` setup   6
-FF      +6.61 ps (69.51, 62.90)     ``s_axi_araddr[10]`` setup   9
+SS      +9.33 ps (182.05, 172.72)   ``s_axi_araddr[10]`` setup   0
+FF      +5.81 ps (69.64, 63.83)     ``s_axi_araddr[10]`` setup   0
 ======  ==========================  ===========================  ======
 
-Every fault is a setup or hold arc of ``s_axi_araddr``, ``out_ready`` or
-``out_status_ready``, and in every one the model asks for more than flat
-timing does. On the worst path the router's timer gives the AO332x1 gate
-``_110841_`` 114.91 ps where OpenSTA gives 104.62 ps, at the same input slew
-(98.6 ps) and load (9.77 fF). All other arcs agree within 1.02 ps at SS and
-0.58 ps at FF, and half of the setup and hold arcs within 0.1 ps.
+Both worst arcs are pessimistic. On run r15, with one tolerance of 2 ps both
+ways, the check failed 6 arcs at SS and 9 at FF, every one of them
+pessimistic and on ``s_axi_araddr``, ``out_ready`` or ``out_status_ready``.
+On the worst path the router's timer gives the AO332x1 gate ``_110841_``
+114.91 ps where OpenSTA gives 104.62 ps, at the same input slew (98.6 ps)
+and load (9.77 fF). A copy of r23's SS model with the setup arc of
+``llr_valid`` lowered by 5 ps failed as it should::
+
+   FAIL llr_valid setup clk rise rise max: model 12.99 ps, flat 17.45 ps, difference -4.46 ps
 
 The LEF abstract is compared with the final DEF and the technology LEF by
 ``scripts/check_abstract.py``. It checks the outline size and origin, each
 signal pin's name, direction, layer, edge and exact shape against the DEF's
 ``PINS``, that ``VDD`` and ``VSS`` are pins carrying every M9 strap of their
 net, and that the obstructions cover the whole outline, apart from the pins,
-on every routing layer that the signal nets use. On run r15 it passes: the
-LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS`` carry all 31
-and 32 of their M9 straps.
+on every routing layer that the signal nets use. On run r23 it passes: the
+LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS`` carry all 63
+of their M9 straps each. A copy with ``llr_valid`` moved by 1 um failed::
+
+   FAIL pin llr_valid: LEF M4 (0.000, 98.632, 0.084, 98.656) on the west edge at 98.644 um, DEF M4 (0.000, 97.632, 0.084, 97.656) on the west edge at 97.644 um
 
 .. pin table begin
 
