@@ -601,9 +601,11 @@ Power grid
 ----------
 
 VDD and VSS run as M1 and M2 rails along the rows, M8 straps of 0.4 um
-every 2.7 um per net and M9 straps of 1.6 um every 10.8 um per net, with
-stacked vias down to the rails and macro grids joining the macros' M4
-supply stripes (floorplan notes, section Power grid). Signals stay on M2 to
-M7. The static drop is held to 2% a rail at the workload's power, with the
-macros counted at 5 mW (256 x 256) and 2.5 mW (64 x 256), and the chip's
-bumps over the block as feed points.
+every 1.62 um per net over the cells and of 0.42 um every 2.304 um per net
+over the macros, and M9 straps of 1.7 um every 5.4 um per net, with stacked
+vias down to the rails and to every crossing of the macros' M4 supply
+stripes (floorplan notes, section Power grid, which derives the grid).
+Signals stay on M2 to M7. The static drop is held to 2% a rail at the
+workload's power, with the macros counted at their Liberty power plus the
+memory figure of the limits (0.85 mW for a 256 x 256, none for a 64 x 256),
+and the chip's bumps over the block as feed points.
