@@ -60,8 +60,12 @@ set_output_delay {*}$axi_reference -max 745 $axi_outputs
 set_output_delay {*}$axi_reference -min 0 $axi_outputs
 
 # RESETS
-# rst_n and axi_rst_n are asynchronous and enter through two-stage synchronisers,
-# so they keep a bound of one core period to the first stage and no hold check.
-set_max_delay -ignore_clock_latency 678 -from [get_ports {rst_n axi_rst_n}]
-# Asynchronous reset inputs have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+# With scan_mode high the reset pins bypass their synchronisers and reach every register of
+# their domain as synchronous data, driven by the test logic from the test clock. They take the
+# scan inputs' budget of the 5 ns test clock. The functional bound of one core period to the
+# first synchroniser stage would hold the whole reset tree to 678 ps here, which run r23 missed
+# by 40 ps on 14 registers.
+set_input_delay {*}$core_reference -max 2000 [get_ports rst_n]
+set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
+set_input_delay {*}$axi_reference -max 2000 [get_ports axi_rst_n]
+set_input_delay {*}$axi_reference -min 0 [get_ports axi_rst_n]

@@ -73,6 +73,14 @@ output_ns = [0.0, 0.745]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# With scan_mode high the resets bypass their synchronisers and are timed as shift inputs.
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # clocks and resets
 [[timing.port]]
 name = "*"
