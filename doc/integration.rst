@@ -126,8 +126,8 @@ to the pin, and an output delay is the time the chip needs from the pin to
 the next edge. Both count from the mean clock arrival at the block's
 registers, so the chip times its own registers at the interface against that
 mean. The block's part is the period less the external delay and the 20 ps
-of setup uncertainty. In run r16 every port path met its budget at SS, TT
-and FF. The minimum delays are 0, so an
+of setup uncertainty. In run r23 every functional port path met its budget
+at SS, TT and FF. The minimum delays are 0, so an
 input may change at the edge and an output changes no earlier than the edge.
 
 Every input is driven by a BUFx2 (``BUFx2_ASAP7_75t_L``) and every output
@@ -268,10 +268,13 @@ chain       flops on     lockup latch  flops on         length   ``scan_out``
 
 In shift the chip's test logic holds ``scan_en`` and ``scan_mode`` at 1 and
 drives both clocks as in section Clocks. It drives ``scan_in`` and reads
-``scan_out`` within the budgets of section Port timing. In run r16 shift
-mode met setup at every corner (+26.3 ps at SS) and hold (+3.2 ps at FF),
-and the scan shift simulation passed through all 16 chains on the placed
-netlist of run r15.
+``scan_out`` within the budgets of section Port timing, and the reset pins
+within the same 2 ns budget, since ``scan_mode`` takes their synchronisers
+out of the path. With that budget shift mode met setup at every corner
+(+2,217.6 ps at SS) and hold (+6.4 ps at FF) on the release layout (run
+r24); under the earlier bound of 678 ps on the resets it missed by 40 ps
+(run r23). The scan shift simulation passed through all 16 chains on the
+routed netlist of the same flow in a clean-checkout run of ``make ci``.
 
 Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their
 changes are not timed and the delay of their nets inside the block is not

@@ -21,3 +21,5 @@ r19,2943005,100276,339.984 x 315.63,final (second dense grid: M9 1.7 um every 5.
 r20,2943005,100276,339.984 x 315.63,static drop analysis of each grid on r15's layout (no flow run),,,,,,,,r20_grid_drop_analysis.rst
 r21,2943005,100276,339.984 x 315.63,cts (scan re-stitch along the tree on r15's placed design),-6.0,,5.1,,,,,r21_scan_restitch.rst
 r22,2943005,100276,339.984 x 315.63,sign-off from a clean checkout (stopped: drc M7.W.2 at the SRAM stacks),8.5,0.0,7.2,0,255 (deck),,14.5,r22_signoff_stack_width.rst
+r23,2943005,100258,339.984 x 315.63,release build and make signoff from a clean checkout (FAIL: power tool; shift reset slack; record; open: ir),7.6,0.0,6.4,0,0 (deck),21791,13.3,r23_release_signoff.rst
+r24,2943005,100258,339.984 x 315.63,signoff --only timing on r23 with the resets as shift inputs (partial),7.6,0.0,6.4,0,,21791,13.3,r24_shift_reset_timing.rst

@@ -9,38 +9,73 @@ level on ASAP7 at 1.475 GHz (678 ps), with 18 SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The routed block of run r15: APP and VC macros in the north row, input
-buffer and check memories in the south row, rotator and lanes in the band
-between them, with the signal wiring drawn over them.
+The routed block of run r23, the release build: APP and VC macros in the
+north row, input buffer and check memories in the south row, rotator and
+lanes in the band between them, with the signal wiring drawn over them.
 
+## Release 1.0
+
+Release 1.0 is the design at commit 74698d2: RTL 2943005 with the flow,
+grid and constraints of that commit. Later commits change only documents
+and run records. Release 1.0 is not signed off.
+
+Its sign-off record is run r23, `make signoff` from a clean checkout with
+an empty build folder at commit d85b72c, which built the flow from synthesis
+to the GDS and ran every check of the sign-off command in both modes on the
+release layout, and then the view checks. The verdict was:
+
+    SIGNOFF FAIL pilotfish_ldpc (not signed off): 24 passed; failed: power, slack, record; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- The static drop was not judged: the power check wrote its power report
+  and then refused the locked memory figure of the 64x256 SRAM (see below).
+  The IR row of `signoff/pending` stands for the drop, and the power row,
+  a 'tool:' row, was added after the run started.
+- Setup in shift mode missed by 40 ps at SS on 14 paths from the reset
+  pins, which the shift constraints held to the functional bound of 678 ps.
+  Commit 74698d2 times the resets as shift inputs (2 ns of the 5 ns test
+  clock), which changes no cell. Run r24 timed the same layout with that
+  commit's constraints: shift setup +2,217.6 ps at SS and hold +6.4 ps at FF, from the corner
+  reports of that partial run.
+- The record check failed because the layout moved the figures that run r17
+  recorded in `runs/signoff.csv` (cell area, setup slack, and no power
+  figure). A whole run with `--record` renews the file once power can run.
+- The view checks passed on the release layout: the timing models at SS and
+  FF within their tolerance on all 1,208 arcs (worst +9.33 ps and +5.81 ps,
+  both pessimistic), and the LEF against the final DEF.
+
+`signoff run --release` was not run. It runs every check again, more than
+three hours here, and with the rows of `signoff/pending` open it cannot
+pass. The base_matrix row means that the block decodes a code of the
+standard's shape and rates with the project's own shift table, not the
+standard's: the table must be replaced, and the bench and sign-off run
+again, before the block goes to silicon.
 ## Targets and results
 
-The figures come from run r15 (RTL 2943005, the flow of commit 5cec949),
-built again to the digit from a clean checkout, and from the sign-off run
-r16 on r15's final layout. SRAM timing and power rest on the kit's
+The figures come from run r23 (RTL 2943005, commit d85b72c) unless the run
+column names another. SRAM timing and power rest on the kit's
 typical-only macro model and the specification's memory power figures, so
 those figures are estimates. The block is one flat level, so flat timing
 across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | setup slack +16.9 ps at SS (func), +26.3 ps (shift), TNS 0 in both modes at SS, TT and FF | r16, sign-off slack | met |
-| hold | 8 ps uncertainty, SS and FF | hold slack +3.2 ps at FF, +8.5 ps at SS, both modes | r16, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r16, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | port skew 23.6 ps (sign-off), functional port registers within 11.9 ps of the mean (own check) | r16, sign-off slack; r15, own clock-tree check | met |
-| core insertion delay | at most 380 ps at SS | mean 306.9 ps, latest 357.6 ps | r15, own clock-tree check | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 32.7 ps | r16, sign-off clocks | met |
-| SLVT share | at most 28% of cells | 15.2% | r15, own SLVT check | met |
-| starting utilization | 56% | 55.6% at the floorplan | r15 | met |
-| outline | rectangle, aspect 1.0 to 1.3 | 339.984 x 315.630 um, aspect 1.08 | frozen at RTL freeze | met, frozen |
-| rotator region, global route | no layer above 90% | M4 60.3%, M2 60.2%, others lower | r15, own congestion check | met |
-| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 unrouted nets | r15, own routing check; r16, sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | 0 DRC errors on the sampled windows, LVS passed | r16, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | 27.3% VDD, 23.6% VSS at the corner SRAMs; cells 6.2% at worst | r16, sign-off ir | open (`signoff/pending`) |
-| power | workload at TT | 256.5 mW, of which 149.9 mW in the SRAMs (estimate) | r16, sign-off power | measured |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift: -40.0 ps at SS on 14 reset paths in r23; with the resets timed as shift inputs, +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF in r24 | r23 and r24, sign-off slack | met in func; shift met in r24, a partial run |
+| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r23, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r23, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r23, sign-off slack and clocks; own clock-tree check | met |
+| core insertion delay | at most 380 ps at SS | mean 300.1 ps, latest 351.5 ps | r23, own clock-tree check | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r23, sign-off clocks | met |
+| SLVT share | at most 28% of cells | 13.3% | r23, own SLVT check | met |
+| outline | rectangle, aspect 1.0 to 1.3, frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2 | frozen at RTL freeze; die-area goal | met |
+| rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23, own congestion check | met |
+| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23, flow and sign-off routing | met |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r23, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | not judged by sign-off (tool, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis | open |
+| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23, sign-off power report (check refused, see below) | measured |
+| hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
-| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r16 | met |
-| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 | r15 | see below |
+| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r23 | met |
+| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 | r23 | see below |
 
 LANES is 128. The first full synthesis gave 99,950 cells, inside the
 corrected estimate of 80,000 to 100,000 of the design review (finding R12).
@@ -56,34 +91,48 @@ Closed:
 - Full-size RTL of every unit, with all 18 macros, scan ports, synchronous
   resets and clock gates, frozen at commit 2943005.
 - The testbench: twelve runs from the specification, bit-exact against the
-  model, in the sign-off command's bench check, with mutants (the default
-  draw leaves four survivors, argued equivalent or unreachable in the
-  verification plan) and coverage (99.8% of lines, 99.6% of branches).
+  model, with mutants and coverage in the sign-off command's checks.
 - Constraints for `func` and `shift`, and the flow at full size from
   synthesis through scan, clock tree, routing, an ECO stage, fill and the
   GDS, with the routed netlist proved equal to the RTL.
-- The hand-off views: GDS, LEF, Liberty at SS, TT and FF (one corner a
-  session), netlist, SPEF and SDC (`make views`).
+- The supply grid derived for 2% in the floorplan notes: M9 and M8 used
+  densely over the band and the macros, SRAM stripes joined at every
+  crossing (runs r18 to r20).
+- Hold repair: the scan chains are stitched again along the clock tree's
+  leaves, which halved the hold cells after the tree (run r21).
+- The hand-off views (`make views`): GDS, LEF with the M9 straps as supply
+  pins, Liberty at SS, TT and FF (one corner a session), the routed
+  netlist, a SPEF for each corner and the SDC of each mode, with the
+  project's two view checks (`make view-checks`), a generated pin table and
+  the integration notes.
 - The project's own checks: floorplan and scan, congestion in the rotator's
   region, SLVT share, clock tree, routing, slack against the pending list,
-  scan shift through all 16 chains, and a four-state reset check.
+  scan shift through all 16 chains, a four-state reset check, the timing
+  model against flat timing and the abstract against the layout.
 
 Open:
 
+- The static IR drop misses 2% at the corner SRAMs of the north row (4.3%
+  on each rail in the flow's analysis of r23) and reaches 2.2% and 2.4% at
+  the worst cell. Three grids were built and analysed (runs r18 to r20); the
+  floorplan notes give the shares and what limits them: the corner SRAMs
+  lie 95 um from their rail's nearest bump, and the rails and stacks carry
+  most of the cells' drop (`signoff/pending`, ir).
+- The sign-off command refuses the locked memory figure of the 64x256 SRAM,
+  which is 0 because that macro's Liberty power is already above the
+  specification's 2.5 mW, with "must be a macro of the layout, with a power
+  above zero". Its power check writes the power report and then stops, so
+  neither the power figures nor the static drop are judged by sign-off. The
+  flow's own drop analysis on that power report (`make ir`) stands in
+  (`signoff/pending`, power, a 'tool:' row).
 - The base matrix is our own table of the mother code's shape, because the
   standard's shift table is not available. The ROM is generated, so the
-  standard's table can replace it (`signoff/pending`, base_matrix).
-- The static IR drop misses 2% (27.3% at the corner SRAMs, 6.2% at the
-  worst cell, run r16). The grid needs M8 over the macros, denser M8 and M9
-  straps and feed points out to the block's edges (`signoff/pending`, ir).
-  The SRAMs also count about 4.15 mW of Liberty power on top of the
-  specification's figures, which the limits file adds to each instance, so
-  the analysis carries 75 mW more than the specification states.
-- The first whole sign-off run (r16) gave SIGNOFF FAIL: 26 checks passed,
-  and crossings and ir failed. The crossings entry that failed is gone. The
-  second whole run (r17) passed 27 checks and failed only ir, which it read
-  before the IR row stood in the pending list. The design is not signed
-  off.
+  standard's table can replace it (`signoff/pending`, base_matrix). For the
+  hand-off this means the block decodes a code of the standard's shape and
+  rates, but not the standard's code: it must not go to silicon until the
+  table is replaced and the bench and sign-off run again.
+- `signoff run --release` was not run: it runs every check again (over
+  three hours here), and with the rows above open it would fail by design.
 
 ## RTL freeze
 
@@ -99,23 +148,27 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs the model and check-script tests, the sign-off command's lock,
-design, bench, mutant and coverage checks, every testbench run again in
-the simulator, the flow at full size through detailed routing, the ECO
-stage, fill and the GDS, the floorplan, scan, congestion, SLVT, clock-tree,
-routing and slack checks, the early sign-off on the placed DEF, the
-equivalence check of the routed netlist against the RTL, the scan shift
-simulation, the four-state reset check and the hand-off views. It took 37
-minutes from a clean checkout, beside a sign-off run on the same machine. Other targets: `make synth`,
-`make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`,
-`make views`, `make checks`, `make picture` and `make signoff`, which runs
-every check of the sign-off command on the final layout (about two hours).
+It runs each step as a target of its own and ends with the count of steps
+that passed, failed and did not run: the model and check-script tests, the
+sign-off command's lock, design, bench, mutant and coverage checks, every
+testbench run again in the simulator, the flow at full size through detailed
+routing, the ECO stage, fill and the GDS, the floorplan, scan, congestion,
+SLVT, clock-tree, routing and slack checks, the early sign-off on the placed
+DEF, the equivalence check of the routed netlist against the RTL, the scan
+shift simulation, the four-state reset check and the hand-off views. A dry run from a clean checkout passed all 15 steps (`ci: 15 passed, 0 failed, 0 not run`); it took 104 minutes beside a sign-off run, and about 35 minutes alone in earlier runs.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
+eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
+pin-table`, `make checks`, `make picture`, `make ir` (the flow's own static
+drop analysis on a sign-off power report), `make regrid` (a trial grid on an
+existing layout) and `make signoff`, which runs every check of the sign-off
+command on the final layout and then the view checks (about three hours).
 
 The project needs the sign-off command (`signoff`, the project's sign-off),
-Python 3 with NumPy and pytest, Verilator, OpenROAD and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
-equivalence tools, their versions and the step each one runs are listed in
-`tools/README.rst`.
+Python 3 with NumPy and pytest, Verilator, OpenROAD with OpenSTA, KLayout,
+ImageMagick and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+The synthesis, layout, simulation and equivalence tools, their versions and
+the step each one runs are listed in `tools/README.rst`.
 
 ## Documents
 
@@ -124,8 +177,9 @@ equivalence tools, their versions and the step each one runs are listed in
 - `doc/interface.rst`: ports, registers, status word and resets.
 - `doc/design_review.rst`: review findings and what covers them.
 - `doc/verification.rst`: the test plan and the testbench.
-- `doc/floorplan.rst`: outline, macro rows, pins, power grid, feed points,
-  scan chains, clock tree and routing.
-- `doc/integration.rst`: what the chip must provide, and the hand-off views.
+- `doc/floorplan.rst`: outline, macro rows, pins, power grid and its
+  derivation, feed points, scan chains, clock tree and routing.
+- `doc/integration.rst`: what the chip must provide, the hand-off views, their
+  checks and the pin table.
 - `runs/`: the table of runs and a record of each run that decided
   something.
