@@ -28,8 +28,8 @@ func setup, SS                 +7.6 ps         +7.6 ps
 =============================  ==============  ==============
 
 The figures come from the corner reports that r24 wrote (func at SS, shift
-at SS, TT and FF). The run was still timing the remaining func corners when
-this record was written, so its check lines are not given here.
+at SS, TT and FF). The run was stopped before it had timed func at TT and
+FF, so it gave no check lines and no verdict.
 
 A partial run gives no verdict of its own: the layout is signed off only by
 a whole run on it with these constraints, which has not been made.
