@@ -314,10 +314,12 @@ pin-table:
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, in a folder of its own, then the
-# project's own checks of the hand-off views.
+# project's own checks of the hand-off views. SIGNOFF_FLAGS passes --record (a run that renews
+# runs/signoff.csv) or --release (the release bars).
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	exit $$status
 
