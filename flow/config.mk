@@ -16,9 +16,13 @@ CORNER = WC
 ASAP7_USE_VT = LVT SLVT
 include $(PLATFORM_DIR)/config.mk
 
-SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The platform appends the other flavours' files to lists that it exports and sets with ?=,
+# so a nested make finds the SLVT files twice. Each file is kept once, in its first place, so
+# that the lists and the stamps' digests are the same at every level of make.
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+SLOW_LIB_FILES = $(strip $(call unique,$(WC_NLDM_LIB_FILES)))
+TYPICAL_LIB_FILES = $(strip $(call unique,$(TC_NLDM_LIB_FILES)))
+FAST_LIB_FILES = $(strip $(call unique,$(BC_NLDM_LIB_FILES)))
 CELL_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 MACROS = fakeram7_256x256 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
