@@ -8,6 +8,13 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
+The views and figures are those of release 1.0 (commit e4d3352). Its layout
+is the one that run r23 built, to the same file, and run r26 signed it off
+from a clean checkout with the verdict SIGNOFF OPEN: every check passed but
+the power check, which refuses the specification's memory figure of the
+64x256 SRAM, and the static drop check, which therefore did not run (section
+Power). The block is not signed off until both are closed.
+
 Clocks
 ------
 
@@ -271,9 +278,9 @@ drives both clocks as in section Clocks. It drives ``scan_in`` and reads
 ``scan_out`` within the budgets of section Port timing, and the reset pins
 within the same 2 ns budget, since ``scan_mode`` takes their synchronisers
 out of the path. With that budget shift mode met setup at every corner
-(+2,217.6 ps at SS) and hold (+6.4 ps at FF) on the release layout (run
-r24); under the earlier bound of 678 ps on the resets it missed by 40 ps
-(run r23). The scan shift simulation passed through all 16 chains on the
+(+2,217.6 ps at SS) and hold (+6.4 ps at FF) on the release layout (runs
+r24 and r26); under the earlier bound of 678 ps on the resets it missed by
+40 ps (run r23). The scan shift simulation passed through all 16 chains on the
 routed netlist of the same flow in a clean-checkout run of ``make ci``.
 
 Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their

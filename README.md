@@ -9,73 +9,78 @@ level on ASAP7 at 1.475 GHz (678 ps), with 18 SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The routed block of run r23, the release build: APP and VC macros in the
-north row, input buffer and check memories in the south row, rotator and
-lanes in the band between them, with the signal wiring drawn over them.
+The routed block of release 1.0 (runs r23 and r26 built the same layout):
+APP and VC macros in the north row, input buffer and check memories in the
+south row, rotator and lanes in the band between them, with the signal
+wiring drawn over them.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 74698d2: RTL 2943005 with the flow,
-grid and constraints of that commit. Later commits change only documents
-and run records. Release 1.0 is not signed off.
+Release 1.0 is commit e4d3352: RTL 2943005 with the flow, grid and
+constraints of that commit. Later commits change run records and documents,
+and the flow's configuration so that a nested make reads each Liberty file
+once (commit 3eefd68), which leaves the top level's stamps and the layout
+as they were. Release 1.0 is not signed off: its sign-off run ends OPEN,
+not PASS.
 
-Its sign-off record is run r23, `make signoff` from a clean checkout with
-an empty build folder at commit d85b72c, which built the flow from synthesis
-to the GDS and ran every check of the sign-off command in both modes on the
-release layout, and then the view checks. The verdict was:
+Its sign-off record is run r26, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of e4d3352 with an empty build folder. It built the flow from
+synthesis to the GDS (the same `final.def` and `final.odb`, by SHA-256, as
+r23), ran every check of the sign-off command in both modes, renewed
+`runs/signoff.csv`, and then ran the view checks. The verdict was:
 
-    SIGNOFF FAIL pilotfish_ldpc (not signed off): 24 passed; failed: power, slack, record; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pilotfish_ldpc (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-- The static drop was not judged: the power check wrote its power report
-  and then refused the locked memory figure of the 64x256 SRAM (see below).
-  The IR row of `signoff/pending` stands for the drop, and the power row,
-  a 'tool:' row, was added after the run started.
-- Setup in shift mode missed by 40 ps at SS on 14 paths from the reset
-  pins, which the shift constraints held to the functional bound of 678 ps.
-  Commit 74698d2 times the resets as shift inputs (2 ns of the 5 ns test
-  clock), which changes no cell. Run r24 timed the same layout with that
-  commit's constraints: shift setup +2,217.6 ps at SS and hold +6.4 ps at FF, from the corner
-  reports of that partial run.
-- The record check failed because the layout moved the figures that run r17
-  recorded in `runs/signoff.csv` (cell area, setup slack, and no power
-  figure). A whole run with `--record` renews the file once power can run.
+- Open: the power check writes its power report and then refuses the
+  locked memory figure of the 64x256 SRAM (see below), so the static drop
+  check does not run either. Both stand in `signoff/pending`; the flow's
+  own drop analysis stands in for the drop.
+- The lock was not compared in r26, since the clean checkout lay where the
+  locked files are not found; it passed at the same commit in r27.
+- The record check had nothing to compare: r26 wrote its 15 figures to
+  `runs/signoff.csv`, and the next whole run compares with them.
 - The view checks passed on the release layout: the timing models at SS and
   FF within their tolerance on all 1,208 arcs (worst +9.33 ps and +5.81 ps,
   both pessimistic), and the LEF against the final DEF.
 
-`signoff run --release` was not run. It runs every check again, more than
-three hours here, and with the rows of `signoff/pending` open it cannot
-pass. The base_matrix row means that the block decodes a code of the
-standard's shape and rates with the project's own shift table, not the
+`signoff run --release` was started on the same layout (r27) and stopped by
+a memory guard after 98 minutes, before its verdict, so that r26 could end.
+Under the release bars the power and ir rows do not make their checks
+open, and both ended as errors; such a run cannot end better than SIGNOFF
+FAIL while those rows stand. A whole release run, alone on the machine, has
+not been made. The base_matrix row means that the block decodes a code of
+the standard's shape and rates with the project's own shift table, not the
 standard's: the table must be replaced, and the bench and sign-off run
 again, before the block goes to silicon.
+
 ## Targets and results
 
-The figures come from run r23 (RTL 2943005, commit d85b72c) unless the run
-column names another. SRAM timing and power rest on the kit's
+Sign-off figures come from run r26 (release 1.0, commit e4d3352) and the
+flow's figures from r23 (commit d85b72c), which built the same layout,
+unless the run column names another. SRAM timing and power rest on the kit's
 typical-only macro model and the specification's memory power figures, so
 those figures are estimates. The block is one flat level, so flat timing
 across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift: -40.0 ps at SS on 14 reset paths in r23; with the resets timed as shift inputs, +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF in r24 | r23 and r24, sign-off slack | met in func; shift met in r24, a partial run |
-| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r23, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r23, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r23, sign-off slack and clocks; own clock-tree check | met |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift (resets timed as shift inputs): +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF | r26, sign-off slack | met |
+| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r26, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r26, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r26, sign-off slack and clocks; r23, own clock-tree check | met |
 | core insertion delay | at most 380 ps at SS | mean 300.1 ps, latest 351.5 ps | r23, own clock-tree check | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r23, sign-off clocks | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r26, sign-off clocks | met |
 | SLVT share | at most 28% of cells | 13.3% | r23, own SLVT check | met |
 | outline | rectangle, aspect 1.0 to 1.3, frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2 | frozen at RTL freeze; die-area goal | met |
 | rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23, own congestion check | met |
-| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23, flow and sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r23, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | not judged by sign-off (tool, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis | open |
-| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23, sign-off power report (check refused, see below) | measured |
+| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 flow; r26, sign-off routing | met |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r26, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | not judged by sign-off (tool, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis of the release layout | open |
+| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23 and r26 (the same report), sign-off power report (check refused, see below) | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
-| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r23 | met |
-| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 | r23 | see below |
+| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r26 | met |
+| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 (100,258 as the sign-off size check counts them) | r26 | see below |
 
 LANES is 128. The first full synthesis gave 99,950 cells, inside the
 corrected estimate of 80,000 to 100,000 of the design review (finding R12).
@@ -124,15 +129,18 @@ Open:
   above zero". Its power check writes the power report and then stops, so
   neither the power figures nor the static drop are judged by sign-off. The
   flow's own drop analysis on that power report (`make ir`) stands in
-  (`signoff/pending`, power, a 'tool:' row).
+  (`signoff/pending`, power, a 'tool:' row). Tried again in r25 and r26:
+  the same refusal.
 - The base matrix is our own table of the mother code's shape, because the
   standard's shift table is not available. The ROM is generated, so the
   standard's table can replace it (`signoff/pending`, base_matrix). For the
   hand-off this means the block decodes a code of the standard's shape and
   rates, but not the standard's code: it must not go to silicon until the
   table is replaced and the bench and sign-off run again.
-- `signoff run --release` was not run: it runs every check again (over
-  three hours here), and with the rows above open it would fail by design.
+- No whole `signoff run --release` has ended: r27 was stopped before its
+  verdict (see Release 1.0). With the power and ir rows open it ends as
+  SIGNOFF FAIL by design.
+- Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS.
 
 ## RTL freeze
 
