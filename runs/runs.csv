@@ -26,3 +26,4 @@ r24,2943005,100258,339.984 x 315.63,signoff --only timing on r23 with the resets
 r25,2943005,100258,339.984 x 315.63,signoff --only power on r23 tried again (still refuses macro_mw 0.0; tool row stays),,,,,,,,r25_power_tool_retry.rst
 r26,2943005,100258,339.984 x 315.63,release 1.0: make signoff --record from a clean checkout at e4d3352 (OPEN: power tool row; ir row),7.6,0.0,6.4,0,0 (deck),21791,13.3,r26_release_signoff.rst
 r27,2943005,100258,339.984 x 315.63,signoff --release on release 1.0 (stopped at 98 min by a memory guard; power and ir ERROR under the release bars),,,,,,,,r27_release_bars_stopped.rst
+r28,2943005,100258,339.984 x 315.63,signoff --release on release 1.0 at e4d3352 alone (170 min; FAIL: power and ir under the release bars; record against r16 figures),7.6,0.0,6.4,,,21791,13.3,r28_release_bars.rst
