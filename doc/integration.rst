@@ -13,7 +13,10 @@ is the one that run r23 built, to the same file, and run r26 signed it off
 from a clean checkout with the verdict SIGNOFF OPEN: every check passed but
 the power check, which refuses the specification's memory figure of the
 64x256 SRAM, and the static drop check, which therefore did not run (section
-Power). The block is not signed off until both are closed.
+Power). Under the release bars (run r28) the same two checks fail, with
+the record check, since the release commit carries an earlier layout's
+figures; the verdict is SIGNOFF FAIL. The block is not signed off until
+power and the static drop are closed.
 
 Clocks
 ------

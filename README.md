@@ -36,22 +36,34 @@ r23), ran every check of the sign-off command in both modes, renewed
   check does not run either. Both stand in `signoff/pending`; the flow's
   own drop analysis stands in for the drop.
 - The lock was not compared in r26, since the clean checkout lay where the
-  locked files are not found; it passed at the same commit in r27.
+  locked files are not found; it passed at the same commit in r27 and r28.
 - The record check had nothing to compare: r26 wrote its 15 figures to
   `runs/signoff.csv`, and the next whole run compares with them.
 - The view checks passed on the release layout: the timing models at SS and
   FF within their tolerance on all 1,208 arcs (worst +9.33 ps and +5.81 ps,
   both pessimistic), and the LEF against the final DEF.
 
-`signoff run --release` was started on the same layout (r27) and stopped by
-a memory guard after 98 minutes, before its verdict, so that r26 could end.
-Under the release bars the power and ir rows do not make their checks
-open, and both ended as errors; such a run cannot end better than SIGNOFF
-FAIL while those rows stand. A whole release run, alone on the machine, has
-not been made. The base_matrix row means that the block decodes a code of
-the standard's shape and rates with the project's own shift table, not the
-standard's: the table must be replaced, and the bench and sign-off run
-again, before the block goes to silicon.
+`signoff run --release` on release 1.0 (r28: a clean checkout of e4d3352,
+the release layout, alone on the machine, 170 minutes) gave:
+
+    SIGNOFF FAIL pilotfish_ldpc (not signed off): 26 passed; failed: power, ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- Under the release bars the power and ir rows of `signoff/pending` no
+  longer make their checks open: both end as errors, on the same refusal
+  as in r26. The release cannot pass the release bars while they stand.
+- record failed because the release commit carries the figures that r16
+  recorded on an earlier layout; r26's renewal of `runs/signoff.csv` came
+  in a later commit (b94fde1). The figures r28 measured are r26's, to the
+  printed precision. The run record gives each difference.
+- The lock was compared and passed; every other check passed.
+- It names no base_matrix: that row is the project's own and no check
+  carries its key. The base_matrix row means that the block decodes a code
+  of the standard's shape and rates with the project's own shift table, not
+  the standard's: the table must be replaced, and the bench and sign-off
+  run again, before the block goes to silicon.
+
+An earlier release-bar run (r27), beside r26, was stopped by a memory guard
+before its verdict; r28 is the whole one.
 
 ## Targets and results
 
@@ -137,9 +149,9 @@ Open:
   hand-off this means the block decodes a code of the standard's shape and
   rates, but not the standard's code: it must not go to silicon until the
   table is replaced and the bench and sign-off run again.
-- No whole `signoff run --release` has ended: r27 was stopped before its
-  verdict (see Release 1.0). With the power and ir rows open it ends as
-  SIGNOFF FAIL by design.
+- The release-bar run of release 1.0 (r28) ends SIGNOFF FAIL: power and ir
+  (the two rows above) and record (the release commit carries r16's
+  figures; see Release 1.0).
 - Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS.
 
 ## RTL freeze
