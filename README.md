@@ -175,7 +175,7 @@ testbench run again in the simulator, the flow at full size through detailed
 routing, the ECO stage, fill and the GDS, the floorplan, scan, congestion,
 SLVT, clock-tree, routing and slack checks, the early sign-off on the placed
 DEF, the equivalence check of the routed netlist against the RTL, the scan
-shift simulation, the four-state reset check and the hand-off views. A dry run of `.ci/run` from a clean checkout of commit b94fde1, alone on the machine, passed all 15 steps (`ci: 15 passed, 0 failed, 0 not run`) in 35.7 minutes, and built the release layout to the same `final.def` and `final.odb`.
+shift simulation, the four-state reset check and the hand-off views. A dry run of `.ci/run` from a clean checkout of commit dacd4a7 (the records of r28), alone on the machine, passed all 15 steps (`ci: 15 passed, 0 failed, 0 not run`) in 35.0 minutes, and built the release layout to the same `final.def` and `final.odb` (35.7 minutes at b94fde1).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
 eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
