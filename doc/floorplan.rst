@@ -105,7 +105,8 @@ The grid is sized for the workload power at the typical corner, which the
 sign-off power check gives for the routed netlist on the workload test. The
 SRAMs count at their Liberty power plus the specification's memory figure
 (0.85 mW for a 256x256, none for a 64x256, whose Liberty power is already
-above its 2.5 mW figure). The figures below are those of run r16's power
+above its 2.5 mW figure; the limits first gave the 64x256 a figure of 0.0,
+which the power setting does not take, and now leave it out). The figures below are those of run r16's power
 report with the SRAMs so counted.
 
 ===========================  ========  ========  ==================

@@ -11,9 +11,11 @@ interface specification.
 The views and figures are those of release 1.0 (commit e4d3352). Its layout
 is the one that run r23 built, to the same file, and run r26 signed it off
 from a clean checkout with the verdict SIGNOFF OPEN: every check passed but
-the power check, which refuses the specification's memory figure of the
-64x256 SRAM, and the static drop check, which therefore did not run (section
-Power). Under the release bars (run r28) the same two checks fail, with
+the power check, which refused the memory figure of the 64x256 SRAM that
+the specification's limits then held, and the static drop check, which
+therefore did not run (section Power). That figure, 0.0, was an invalid
+limit, since the power setting takes only figures above zero; the limits
+have since been corrected. Under the release bars (run r28) the same two checks fail, with
 the record check, since the release commit carries an earlier layout's
 figures; the verdict is SIGNOFF FAIL. The block is not signed off until
 power and the static drop are closed.
@@ -182,8 +184,9 @@ Workload power
 The figures below come from the sign-off power report of run r23, the
 release layout, on the activity of the testbench's sustained workload. The
 sign-off power check wrote the report and then refused the memory figure of
-the 64x256 SRAM (README, section What is closed and what is open), so the
-memory figures are added here as the limits state them. The figures are
+the 64x256 SRAM that the limits then held, 0.0, which the power setting does
+not take (README, section What is closed and what is open), so the memory
+figures are added here as the limits state them. The figures are
 estimates, because the SRAMs have an abstract model with typical timing only.
 
 =========================================  ===========
@@ -230,7 +233,8 @@ rail         worst SRAM           worst cell           median cell
 The worst SRAMs are the north-west 64x256 on ``VDD`` and the north-east one
 on ``VSS``, 95 um from the nearest bump of their rail. A bump of each rail
 nearer the north corners, which the bump plan does not have, would help
-them most. The sign-off command has not judged the drop of this layout.
+them most. The sign-off command did not judge the drop of this layout in
+runs r23 to r28, because the limits then held the invalid memory figure.
 
 Scan
 ----

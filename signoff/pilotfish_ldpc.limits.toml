@@ -10,12 +10,11 @@ top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # power straps on M8 and M9
 
 [power]
-# The sign-off power adds these figures to each SRAM's Liberty power, which is about 4.15 mW
-# at the workload for either size (clock-pin energy). Together they give the 5 mW per 256x256
-# that the memory power figure for IR states. The 64x256 Liberty power alone is above its
-# 2.5 mW figure, so it gets nothing more and stays above the figure.
+# The sign-off power adds this figure to each 256x256 SRAM's Liberty power, which is about
+# 4.15 mW at the workload (clock-pin energy), to give the 5 mW per macro that the memory power
+# figure for IR states. The 64x256 has no entry: its Liberty power alone, about 4.2 mW, is
+# already above its 2.5 mW figure, and the setting takes only figures above zero.
 macro_mw.fakeram7_256x256 = 0.85
-macro_mw.fakeram7_64x256 = 0.0
 
 # CLOCKS
 [[timing.clock]]

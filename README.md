@@ -33,8 +33,11 @@ r23), ran every check of the sign-off command in both modes, renewed
 
 - Open: the power check writes its power report and then refuses the
   locked memory figure of the 64x256 SRAM (see below), so the static drop
-  check does not run either. Both stand in `signoff/pending`; the flow's
-  own drop analysis stands in for the drop.
+  check does not run either. Both stood in `signoff/pending`, power as a
+  'tool:' row; the flow's own drop analysis stood in for the drop. The
+  refusal was not a fault of the command: the figure, 0.0, was an invalid
+  limit, since the power setting takes only figures above zero, and the
+  specification's limits have since been corrected.
 - The lock was not compared in r26, since the clean checkout lay where the
   locked files are not found; it passed at the same commit in r27 and r28.
 - The record check had nothing to compare: r26 wrote its 15 figures to
@@ -87,8 +90,8 @@ across a hierarchy does not apply.
 | rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23, own congestion check | met |
 | routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 flow; r26, sign-off routing | met |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r26, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | not judged by sign-off (tool, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis of the release layout | open |
-| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23 and r26 (the same report), sign-off power report (check refused, see below) | measured |
+| static IR drop | at most 2% per rail | not judged by sign-off in r23 to r28 (invalid memory figure in the limits, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis of the release layout | open |
+| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23 and r26 (the same report), sign-off power report (the check refused the then invalid memory figure, see below) | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
 | throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r26 | met |
@@ -135,14 +138,17 @@ Open:
   floorplan notes give the shares and what limits them: the corner SRAMs
   lie 95 um from their rail's nearest bump, and the rails and stacks carry
   most of the cells' drop (`signoff/pending`, ir).
-- The sign-off command refuses the locked memory figure of the 64x256 SRAM,
-  which is 0 because that macro's Liberty power is already above the
-  specification's 2.5 mW, with "must be a macro of the layout, with a power
-  above zero". Its power check writes the power report and then stops, so
-  neither the power figures nor the static drop are judged by sign-off. The
-  flow's own drop analysis on that power report (`make ir`) stands in
-  (`signoff/pending`, power, a 'tool:' row). Tried again in r25 and r26:
-  the same refusal.
+- Until the specification's limits were corrected, they gave the 64x256
+  SRAM a memory figure of 0.0, because that macro's Liberty power is already
+  above the specification's 2.5 mW. The power setting takes only figures
+  above zero, so that was an invalid limit, and the power check refused it
+  after writing its report (runs r23 to r28): neither the power figures nor
+  the static drop were judged by sign-off, and the flow's own drop analysis
+  (`make ir`) stood in. The pending list carried this as a 'tool:' row,
+  which was wrong: the command was right to refuse the figure. The
+  corrected limits leave the 64x256 out of the memory figures, it counts at
+  its Liberty power alone, and the power row is gone from
+  `signoff/pending`.
 - The base matrix is our own table of the mother code's shape, because the
   standard's shift table is not available. The ROM is generated, so the
   standard's table can replace it (`signoff/pending`, base_matrix). For the
