@@ -146,18 +146,37 @@ test-checks:
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
-# Each step is a target of its own. The run stops at the first failing step and counts the
-# steps that ran.
-CI_STEPS = ci-tests ci-function bench-sim place checks ci-early ci-layout check-global-route ci-clock \
-    ci-routing ci-slack equivalence ci-scan reset-x-sim views
+# Each step is a target of its own. The steps run in two lanes side by side: the layout lane,
+# whose steps follow the flow from placement to the hand-off views, and the function lane,
+# whose steps need no layout. Each lane stops at its first failing step; the run counts the
+# steps that passed, failed and did not run, and gives each step's time.
+CI_LAYOUT_STEPS = place checks ci-early ci-layout check-global-route ci-clock ci-routing ci-slack \
+    equivalence ci-scan views
+CI_FUNCTION_STEPS = ci-tests ci-function bench-sim reset-x-sim
+CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
+CI_DIR = $(BUILD)/ci
+
+define ci_lane
+passed=0; failed=0; for step in $(2); do \
+    echo "ci: $$step"; started=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+    else failed=$$((failed + 1)); verdict=failed; fi; \
+    echo "ci: $$step $$verdict in $$(( $$(date +%s) - started )) s"; \
+    test $$verdict = passed || break; \
+done; echo "$$passed $$failed" > $(CI_DIR)/$(1).count
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); begin=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION_STEPS)) ) > $(CI_DIR)/function.log 2>&1 & lane=$$!; \
+	$(call ci_lane,layout,$(CI_LAYOUT_STEPS)); \
+	wait $$lane; \
+	echo "ci: the function lane's log follows"; cat $(CI_DIR)/function.log; \
+	passed=0; failed=0; for count in $(CI_DIR)/layout.count $(CI_DIR)/function.count; do \
+	    test -f $$count || { echo "ci: no count in $$count"; exit 1; }; \
+	    read p f < $$count; passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
-	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run, in $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 .PHONY: ci-tests ci-function ci-early ci-layout ci-clock ci-routing ci-slack ci-scan
