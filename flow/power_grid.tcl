@@ -57,8 +57,12 @@ set dbu [$block getDbUnitsPerMicron]
 # ARRAYS AT THE MACRO EDGES
 # Where an M9 strap straddles a macro's east or west edge, the core mesh's M8 strap ends 40 nm
 # short of the edge and the macro grid's strap starts at it, and pdngen joins both to the M9
-# strap with arrays 41 nm apart (124 and 83 cut spacing markers in the trials). The core mesh's
-# array goes: its M8 strap is joined at the next M9 strap of its net.
+# strap. Where the two arrays face each other, their cuts stand 41 nm apart (124 and 83 cut
+# spacing markers in the trials), and the core mesh's array goes: its M8 strap is joined at the
+# next M9 strap of its net. Every other core mesh array at the edge stays, since it is the only
+# place where the macro grids and the core mesh meet outside the band: without them the pin
+# channels between the macros draw their current from the band alone, down up to 84 um of
+# M9, and read up to 3.4% of drop (floorplan notes, section Feed offset).
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -68,25 +72,50 @@ foreach inst [$block getInsts] {
 }
 set reach [expr {$dbu / 10}]
 set mesh_height [expr {round(0.4 * $dbu)}]
+set macro_height [expr {round(0.42 * $dbu)}]
+# Arrays whose boxes lie this close in y, one on either side of the edge, face each other.
+set facing [expr {round(0.1 * $dbu)}]
 set edge_arrays 0
+set edge_kept 0
 foreach name {VDD VSS} {
+    set core_arrays {}
+    set macro_arrays {}
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia]} continue
             set via [$box getBlockVia]
-            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8" || [$box getDY] != $mesh_height} continue
-            foreach macro $macros {
-                lassign $macro x0 y0 x1 y1
-                if {[$box yMax] < $y0 - $dbu || [$box yMin] > $y1 + $dbu} continue
-                if {abs([$box xMax] - $x0) < $reach || abs([$box xMin] - $x1) < $reach} {
-                    odb::dbSBox_destroy $box
-                    incr edge_arrays
-                    break
-                }
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+            if {[$box getDY] == $mesh_height} {
+                lappend core_arrays $box
+            } elseif {[$box getDY] == $macro_height} {
+                lappend macro_arrays $box
             }
         }
     }
+    foreach box $core_arrays {
+        foreach macro $macros {
+            lassign $macro x0 y0 x1 y1
+            if {[$box yMax] < $y0 - $dbu || [$box yMin] > $y1 + $dbu} continue
+            if {abs([$box xMax] - $x0) >= $reach && abs([$box xMin] - $x1) >= $reach} continue
+            set faces 0
+            foreach other $macro_arrays {
+                if {abs([$other xMin] - [$box xMax]) > $reach && abs([$other xMax] - [$box xMin]) > $reach} continue
+                if {[$other yMin] - [$box yMax] < $facing && [$box yMin] - [$other yMax] < $facing} {
+                    set faces 1
+                    break
+                }
+            }
+            if {$faces} {
+                odb::dbSBox_destroy $box
+                incr edge_arrays
+            } else {
+                incr edge_kept
+            }
+            break
+        }
+    }
 }
+puts "power grid: $edge_kept core mesh arrays at macro edges kept"
 puts "power grid: $edge_arrays core mesh arrays at macro edges removed"
 
 # The M8 straps over the macros at the west and east edges end on the die's edge, where
