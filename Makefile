@@ -276,7 +276,7 @@ ir:
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	grep -h "^ir:" $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log; \
-	test $$failed -eq 0 || { tail -20 $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log; exit 1; }
+	test $$failed -eq 0 || { tail -n 20 $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log; exit 1; }
 	python3 scripts/ir_summary.py $(IR_OUT) $(IR_DEF)
 
 REGRID_IN ?= $(BUILD)/final.def
