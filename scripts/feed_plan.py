@@ -13,6 +13,7 @@ import argparse
 import csv
 import itertools
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -108,7 +109,7 @@ def read_power(path, limits_path):
 class Sheet:
     """One rail's M8 and M9 as an anisotropic sheet on a square grid."""
 
-    def __init__(self, die, placed, power):
+    def __init__(self, die, placed, power, joined=False):
         self.columns = int(math.ceil(die[0] / STEP_UM))
         self.rows = int(math.ceil(die[1] / STEP_UM))
         self.load = numpy.zeros((self.rows, self.columns))
@@ -133,8 +134,13 @@ class Sheet:
             total += watts
         self.total_w = total
         # Conductance of each link between neighbours, in siemens (a square's worth).
+        # Unless the grids are joined at the macro edges, the macro grids' M8 straps and the
+        # core mesh's meet only through M9 straps in the band, and no current crosses a
+        # macro's east or west edge in M8 (floorplan notes, section Feed offset).
         m8 = numpy.where(self.macro, 1 / M8_MACRO_OHMS, 1 / M8_CORE_OHMS)
         self.gx = numpy.minimum(m8[:, 1:], m8[:, :-1])
+        if not joined:
+            self.gx[self.macro[:, 1:] != self.macro[:, :-1]] = 0.0
         self.gy = numpy.full((self.rows - 1, self.columns), 1 / M9_OHMS)
 
     def apply(self, v):
@@ -200,6 +206,23 @@ def judge(sheet, drop):
     return worst_cell, worst_macro
 
 
+SHARED = None
+
+
+def try_offset(candidate):
+    """Both rails' spread at one offset (in a worker that shares the sheet)."""
+    sheet, die, inside = SHARED
+    kind, offset = candidate
+    points = feed_points.feed_points(die[0], die[1], offset, inside)
+    row = {"kind": kind, "x": offset[0], "y": offset[1]}
+    for net in ("VDD", "VSS"):
+        drop = sheet.solve(fixed_nodes(sheet, points[net]))
+        (cell_v, cell_x, cell_y), (macro_v, macro_name) = judge(sheet, drop)
+        row[net] = (cell_v, cell_x, cell_y, macro_v, macro_name, len(points[net]))
+    row["worst"] = max(max(row[net][0], row[net][3]) for net in ("VDD", "VSS"))
+    return row
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -212,6 +235,9 @@ def main():
     parser.add_argument("--scan", type=float, default=0.0, metavar="STEP",
                         help="also try every offset on a STEP um lattice over one period")
     parser.add_argument("--top", type=int, default=8, help="scanned offsets to print")
+    parser.add_argument("--joined", action="store_true",
+                        help="the macro grids and the core mesh joined in M8 at the macro edges")
+    parser.add_argument("-j", "--jobs", type=int, default=1, help="offsets tried side by side")
     parser.add_argument("-o", "--output", help="table of every offset tried (TSV)")
     args = parser.parse_args()
 
@@ -221,7 +247,7 @@ def main():
     missing = [name for name in power if name not in placed and power[name] > 0]
     if missing:
         raise SystemExit(f"{len(missing)} instances with power are not in the layout, such as {missing[0]}")
-    sheet = Sheet(die, placed, power)
+    sheet = Sheet(die, placed, power, args.joined)
     print(f"plan: {len(placed)} instances, {sheet.total_w * 1e3:.1f} mW, "
           f"{die[0]:.3f} x {die[1]:.3f} um, {sheet.rows} x {sheet.columns} nodes")
 
@@ -235,16 +261,10 @@ def main():
     if not candidates:
         raise SystemExit("no offset to try: give --offset or --scan")
 
-    results = []
-    for kind, offset in candidates:
-        points = feed_points.feed_points(die[0], die[1], offset, args.inside)
-        row = {"kind": kind, "x": offset[0], "y": offset[1]}
-        for net in ("VDD", "VSS"):
-            drop = sheet.solve(fixed_nodes(sheet, points[net]))
-            (cell_v, cell_x, cell_y), (macro_v, macro_name) = judge(sheet, drop)
-            row[net] = (cell_v, cell_x, cell_y, macro_v, macro_name, len(points[net]))
-        row["worst"] = max(max(row[net][0], row[net][3]) for net in ("VDD", "VSS"))
-        results.append(row)
+    global SHARED
+    SHARED = (sheet, die, args.inside)
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(try_offset, candidates)
 
     def line(row):
         parts = [f"offset ({row['x']:.2f}, {row['y']:.2f})"]
