@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the
 plan against the requirements added S1 to S5. Changes that the
-specification made to the plan (C1 to C3) got the same review. Every
+specification made to the plan (C1 to C3) got the same review, and so did
+the two faults that the sign-off of the layout found (L1 and L2). Every
 finding below holds for the plan as it was, and each row names the test or
 run that covers it. A row whose cover is not yet run says so.
 
@@ -160,3 +161,29 @@ Findings
        edge.
      - The record stores each edge's check-to-variable sign instead.
      - bit-exact bench runs
+   * - L1
+     - major
+     - The specification's limits gave the 64x256 SRAM a memory figure of
+       0.0, since its Liberty power is already above its 2.5 mW figure. The
+       power setting takes only figures above zero, so the power check
+       wrote its report and refused the limit, and neither power nor static
+       drop was judged by sign-off in runs r23 to r28.
+     - The corrected limits leave the 64x256 out of the memory figures: it
+       counts at its Liberty power alone, and the 256x256 keeps 0.85 mW.
+       The pending list's power row, which called the refusal a fault of the
+       command, is gone.
+     - run r29 (power passed, 193.68 mW; drop judged on both rails)
+   * - L2
+     - major
+     - The first bump plan centred the lattice on the block, which left the
+       north corner SRAMs 95 um from the nearest bump of their rail (4.25%
+       and 4.27% in r29). The grid also met the pin channels and macro
+       columns only in the band, so no offset of the lattice alone brought
+       both rails under 2% (3.2% and 3.4% at the south pin channels in the
+       flow's analysis).
+     - The core mesh keeps its M8-M9 arrays at the macro edges where no
+       macro-grid array faces them, and the block states its place on the
+       chip's bump lattice: a VDD bump's centre at (29.6, 10.0) um in its
+       frame (floorplan notes, section Feed offset; integration notes,
+       section Static drop).
+     - run r30 (sign-off power and drop at the new offset and grid)

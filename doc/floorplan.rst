@@ -167,10 +167,8 @@ mesh spreads the current better than the sheet estimate, and the rails and
 stacks, planned at 3 mV, carry most of the median cell's drop. The corner
 SRAMs, 95 um from their rail's nearest bump, stay above 2% with any of the
 three grids that we built (run r20), and the worst cells sit at 2.2% and
-2.4%. ``doc/images/drop_map.png`` is the drop map of that analysis, written by
-``scripts/ir_summary.py``: VDD left, VSS right, the worst drop in each 2 um
-square, dark blue for none (and the macros, which have no cell pins),
-olive at 1%, red at 2% and white above.
+2.4%. The feed offset and the joined macro edges of release 1.1 (section
+Feed offset) took both below 2%.
 
 From those shares:
 
@@ -221,10 +219,16 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
   1.8 um, with 14 cuts across, gave 26,352 (run r18).
 - Where an M9 strap straddles a macro's east or west edge, the core mesh's
   M8 strap ends 40 nm short of the edge and the macro grid's starts at it,
-  and pdngen joined both to the strap with V8 arrays 41 nm apart (124 router
-  markers in run r19). The grid script removes the core mesh's arrays within
-  0.1 um of a macro edge (665 of them); each such M8 strap stays joined at
-  its next M9 strap.
+  and pdngen joins both to the strap with V8 arrays. Where the two arrays
+  face each other their cuts stand 41 nm apart (124 router markers in run
+  r19). Up to release 1.0 the grid script removed every core mesh array
+  within 0.1 um of a macro edge (665 of them), which left the macro grids
+  and the pin channels joined to the core mesh only in the band (section
+  Feed offset). Since release 1.1 it removes only the arrays that a macro
+  grid's array faces within 0.1 um in y (269) and keeps the other 396,
+  whose cuts stand at least 0.1 um from the macro grid's, against the deck's
+  V8 spacing of 0.057 um. Each removed array's M8 strap stays joined at its
+  next M9 strap.
 - The M8 straps over the west and east macros end on the die's edge, where
   pdngen also makes pins of them. Only the M9 pins are kept, because the chip
   feeds the block through M9.
@@ -232,12 +236,101 @@ M9           straps 1.7 um wide, 1.0 um apart, every 5.4 um per net; the
 Feed points
 -----------
 
-The chip feeds the block from a checkerboard of supply bumps at a 50 um pitch
-over it, with 16 um pads, 18 bumps a rail. Each pad feeds the M9 straps of its
-own net that lie under it, at points 4 um apart along the strap, so each rail
-has 225 feed points on the 1.7 um straps. ``scripts/feed_points.py`` writes them into the sign-off
-configuration (``signoff/pilotfish_ldpc.feeds.toml``) from the die size, the
-bump plan and the strap pitch.
+The chip feeds the block from a checkerboard of supply bumps at a 50 um pitch,
+with 16 um pads. Each pad feeds the M9 straps of its own net that lie wholly
+under it and inside the die, at points 4 um apart along the strap, so a pad
+over the die's edge feeds the part of it that lies over the die. Where the
+lattice falls in the block's frame is the block's placement requirement
+(section Feed offset): since release 1.1 a VDD bump's centre lies at (29.6,
+10.0) um, which gives 348 VDD and 313 VSS feed points. Up to release 1.0
+the plan took only the 36 bumps whose pads lie wholly inside the die,
+centred (a VDD bump at (44.99, 32.82) um), 225 feed points a rail.
+``scripts/feed_points.py`` writes them into the sign-off configuration
+(``signoff/pilotfish_ldpc.feeds.toml``) from the die size, the bump plan,
+the strap pitch and the offset.
+
+Feed offset
+-----------
+
+The first plan centred the lattice, so the block's edges lay 33 to 45 um
+beyond its outer bumps and the north-west corner 95 um from the nearest VDD
+bump. Sign-off judged that plan in run r29: 4.25% (VDD) and 4.27% (VSS) at
+the north corner SRAMs, 2.16% and 2.31% at the worst cell; the flow's
+analysis (``make ir``) agreed within 0.05 points. The offset of the lattice
+is the chip's to honour and the block's to choose, so it was derived from
+the drop's shares, as the grid was.
+
+Spread. ``scripts/feed_plan.py`` takes each rail's M8 and M9 as one sheet
+(M9 north-south at 1.27 ohm a square, M8 east-west at 1.62 over the core
+and 2.20 over the macros), draws each instance's workload current where it
+stands, each SRAM's evenly over its outline, holds the sheet at the feed
+points of an offset and solves it on a 1 um grid. Over the 200 offsets of
+one period at a 5 um step, the best offsets leave 6 mV of spread at the
+worst cell and 5 mV at the worst SRAM, against 9.3 and 12.4 mV at the first
+plan. That would have left about 5 mV for the rails and stacks, which
+r23's shares (section Power grid) put at 5.3 mV at the worst cell.
+
+The analysis did not follow the plan. ``make ir`` at the planned best
+offsets, on the release layout, took the corner SRAMs to under 1.9% but put
+the pin channels of the south row at 3.2% (VDD) and 3.4% (VSS), at their
+south ends (offsets (65, 20) and (20, 10)). The cause is in the grid: with
+every core mesh array at a macro edge removed, a macro column (the APP and
+VC SRAMs of a lane group, or an input-buffer or check SRAM) and each pin
+channel between two columns meet the rest of the grid only through the band,
+where their M9 straps cross the band's M8. A column or channel without a
+pad of a rail over it draws that rail's current down its M9 straps from the
+band, up to 84 um in a south channel of 24 um and 135 um in a north
+column. With the sheet cut at the macro edges, the plan read 11.5 to
+18.1 mV at the channels for those offsets and found no offset whose worst
+node stays under 16 mV: on this grid no offset
+puts a pad of each rail over every column and channel, because the south
+channels (24 um wide) and the macro columns (33 um) want the lattice at
+different places within its period.
+
+The grid change follows: keep the core mesh arrays at the macro edges
+wherever no macro-grid array faces them (section Power grid), which joins a
+column to its channels wherever an M9 strap of the net straddles the edge.
+A strap straddles an edge for one net at most, and at some edges for
+neither, so some columns stay apart: the VC and APP column of lane group 0
+on VDD at its east edge, the input-buffer pin channel on VDD, and the VC B1
+column (x 192.07 to 225.32 um) on both rails. The offset then has to put a
+VDD pad over that channel's first strap (x = 36.45 um), which needs the
+lattice's x at 29.3 um or more within the period, and a VSS pad over the
+VC B1 column's last VSS strap (x = 222.75 um), which needs 29.9 um or
+less. The offsets in that
+window read 1.82% at most; y matters much less.
+
+Planned against analysed, on each rail's worst node (spread share from the
+plan; total from ``make ir`` with the workload power of r29):
+
+==========================  =======================  ===========================================
+offset (VDD bump), grid     plan, spread (mV)        ``make ir``, worst node
+==========================  =======================  ===========================================
+(44.99, 32.82), first       16.3 cell, 26.4 SRAM     4.27% NW SRAM (VDD), 4.28% NE SRAM (VSS)
+(65, 20), first             18.1 cell, 10.9 SRAM     3.36% south channel cell (VSS)
+(65, 20), joined            6.2 cell, 5.4 SRAM       2.62% VC B0 SRAM (VDD)
+(27, 10), joined            --                       2.42% input-buffer channel cell (VDD)
+(31, 10), joined            --                       2.69% VC B1 SRAM (VSS)
+(29.6, 10), first           --                       3.18% south channel cell (VDD)
+(29.6, 10), joined          --                       1.82% (VDD), 1.81% (VSS), cells
+==========================  =======================  ===========================================
+
+The plan's sheet gives the spread well where the grid is continuous (9.3 mV
+planned and 10.2 mV analysed at r23's worst cell) but not where straps of
+one net end at a macro edge, which the sheet cannot see. The offsets were
+therefore judged by ``make ir``, in the window that the strap positions
+give. The chosen offset puts a VDD bump's centre at (29.6, 10.0) um in the
+block's frame (R0), in the middle of the 0.6 um window in x; at y from 5
+to 20 um the analysis reads 1.82 to 1.84%. The drop at other offsets, which
+the integration notes give, is the cost of a placement off the lattice.
+Sign-off judged the chosen offset on the release 1.1 layout in run r30:
+1.82% on VDD (12.7 mV) and 1.83% on VSS (12.8 mV), both in the pin
+channel between check memories A1 and B1 at the south edge, with the worst SRAMs at 1.17% (VDD, VC B0) and 1.40% (VSS, VC B1);
+the flow's analysis read the same to 0.1 mV. ``doc/images/drop_map.png`` is
+the drop map of that sign-off analysis, written by ``scripts/ir_summary.py``
+from the command's ``ir/NET.voltage.csv``: VDD left, VSS right, the worst
+drop in each 2 um square, dark blue for none (and the macros, which have no
+cell pins), olive at 1%, red at 2% and white above.
 
 Scan chains
 -----------

@@ -181,60 +181,89 @@ is not a pin.
 Workload power
 ~~~~~~~~~~~~~~
 
-The figures below come from the sign-off power report of run r23, the
-release layout, on the activity of the testbench's sustained workload. The
-sign-off power check wrote the report and then refused the memory figure of
-the 64x256 SRAM that the limits then held, 0.0, which the power setting does
-not take (README, section What is closed and what is open), so the memory
-figures are added here as the limits state them. The figures are
-estimates, because the SRAMs have an abstract model with typical timing only.
+The figures below come from the sign-off power check of run r29, on the
+routed netlist with the activity of the testbench's sustained workload. The
+layout of release 1.1 has the same cells and signal wiring as that of
+release 1.0 (only the supply grid's M8-M9 arrays at the macro edges
+differ), and run r30 read the same power on it. The figures are estimates,
+because the SRAMs have an abstract model with typical timing only.
 
 =========================================  ===========
-figure (run r23)                           TT, 0.7 V
+figure (runs r29 and r30)                  TT, 0.7 V
 =========================================  ===========
 workload power                             193.7 mW
 of it in the 18 SRAMs                      85.1 mW
-of it in the standard cells                108.6 mW
+of it in the clock network                 13.8 mW
+leakage                                    2.7 mW
 current per rail                           277 mA
 =========================================  ===========
 
 Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
 the specification's memory figure, which adds 0.85 mW to each
-fakeram7_256x256 and nothing to each fakeram7_64x256. How the current is
-spread over the bumps, and the peak current, are not known, as only static
-power has been analysed.
+fakeram7_256x256 and nothing to each fakeram7_64x256, whose Liberty power
+alone is above its 2.5 mW figure. How the current is spread over the bumps,
+and the peak current, are not known, as only static power has been
+analysed.
 
-Static drop
-~~~~~~~~~~~
+Static drop and the bump lattice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification's limit of 2% a rail (14 mV at 0.7 V) is the block's own
 share. It is analysed from feed points on the block's M9 straps under the
-chip's bump plan, which is a checkerboard of supply bumps at a 50 um pitch
-over the block with 16 um pads, 18 bumps a rail. Each pad feeds the M9
-straps of its own net that lie under it, and there are no feed points
-elsewhere (floorplan notes, section Feed points). The chip must feed the
-block at least that densely.
+chip's bump plan: a checkerboard of supply bumps at a 50 um pitch with 16 um
+pads. Each pad feeds the M9 straps of its own net that lie wholly under it,
+inside the die, and there are no feed points elsewhere (floorplan notes,
+section Feed points).
+
+Placement requirement. Each instance is placed unmirrored (R0) so that a
+``VDD`` bump's centre lies at (29.6, 10.0) um in the block's frame, to
+within 0.3 um in x. The lattice then repeats: ``VDD`` bumps at (29.6 + 50 i,
+10.0 + 50 j) um with i + j even, ``VSS`` bumps where i + j is odd. An
+instance may therefore stand at any origin (x, y) on the chip for which
+(x + 29.6, y + 10.0) is the centre of a ``VDD`` bump. Pads that hang over
+the block's edges feed it too. Other orientations have not been analysed.
+
+The window in x is narrow because two parts of the grid are fed only from
+pads directly over them: the input buffer's pin channel on ``VDD`` needs a
+pad over its strap at x = 36.45 um, and the VC SRAM of lane group 1 on
+``VSS`` needs one over its strap at x = 222.75 um (floorplan notes, section
+Feed offset). In y the requirement is loose: from 5 to 20 um the drop
+changes by 0.02 points.
+
+The cost of a placement off the lattice, in the flow's analysis of the
+release 1.1 layout on the workload power (each rail's worst node):
+
+==============================  ======================  ======================
+``VDD`` bump at (um)            ``VDD``                 ``VSS``
+==============================  ======================  ======================
+(29.6, 10.0), the requirement   1.82%, cell             1.81%, cell
+(29.6, 5.0) to (29.6, 20.0)     1.82 to 1.84%           1.79 to 1.83%
+(29.0, 10.0)                    2.44%, cell             1.82%
+(31.0, 10.0)                    1.80%                   2.69%, VC B1 SRAM
+(24.6, 10.0), 5 um west         2.39%, cell             2.70%, VC A2 SRAM
+(34.6, 10.0), 5 um east         2.55%, VC B1 SRAM       2.70%, VC B1 SRAM
+(44.99, 32.82), first plan      4.27%, NW 64x256 SRAM   4.27%, NE 64x256 SRAM
+==============================  ======================  ======================
+
+Sign-off judged the requirement in run r30, on the release 1.1 layout and
+the workload power:
+
+===========  ===================  ===================  ============
+rail         worst SRAM           worst node           median cell
+===========  ===================  ===================  ============
+``VDD``      8.2 mV, 1.17%        12.7 mV, 1.82%       2.9 mV
+``VSS``      9.8 mV, 1.40%        12.8 mV, 1.83%       3.1 mV
+===========  ===================  ===================  ============
+
+The worst nodes of both rails lie in the pin channel between check memories
+A1 and B1 at the south edge; the worst SRAMs are VC B0 (``VDD``) and VC B1
+(``VSS``). At the first plan's offset the same layout reads 4.27% on each
+rail, at the north corner SRAMs (run r29 measured 4.25% and 4.27% on the
+release 1.0 layout there).
 
 The chip's own drop, from its bumps down to those M9 straps, adds to the
-block's and is the chip's to budget. The block's analysis uses the whole
-2%, so none of it is left for the chip's grid.
-
-The block misses its limit at the corner SRAMs of the north row. The
-flow's own analysis of run r23, on the power above at the same feed points
-and with the sign-off's resistances, reads:
-
-===========  ===================  ===================  ============
-rail         worst SRAM           worst cell           median cell
-===========  ===================  ===================  ============
-``VDD``      29.9 mV, 4.3%        15.5 mV, 2.2%        5.7 mV
-``VSS``      29.9 mV, 4.3%        16.5 mV, 2.4%        5.7 mV
-===========  ===================  ===================  ============
-
-The worst SRAMs are the north-west 64x256 on ``VDD`` and the north-east one
-on ``VSS``, 95 um from the nearest bump of their rail. A bump of each rail
-nearer the north corners, which the bump plan does not have, would help
-them most. The sign-off command did not judge the drop of this layout in
-runs r23 to r28, because the limits then held the invalid memory figure.
+block's and is the chip's to budget. The block uses 12.8 mV of the 14 mV,
+so 1.2 mV a rail is left for the chip's grid at this offset.
 
 Scan
 ----

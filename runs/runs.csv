@@ -27,3 +27,5 @@ r25,2943005,100258,339.984 x 315.63,signoff --only power on r23 tried again (sti
 r26,2943005,100258,339.984 x 315.63,release 1.0: make signoff --record from a clean checkout at e4d3352 (OPEN: power tool row; ir row),7.6,0.0,6.4,0,0 (deck),21791,13.3,r26_release_signoff.rst
 r27,2943005,100258,339.984 x 315.63,signoff --release on release 1.0 (stopped at 98 min by a memory guard; power and ir ERROR under the release bars),,,,,,,,r27_release_bars_stopped.rst
 r28,2943005,100258,339.984 x 315.63,signoff --release on release 1.0 at e4d3352 alone (170 min; FAIL: power and ir under the release bars; record against r16 figures),7.6,0.0,6.4,,,21791,13.3,r28_release_bars.rst
+r29,2943005,100258,339.984 x 315.63,signoff --only power and ir on the release layout with the corrected limits (power 193.68 mW; drop 4.25% VDD and 4.27% VSS at the corner SRAMs),,,,,,21791,13.3,r29_release_power_ir.rst
+r30,2943005,100258,339.984 x 315.63,signoff --only power ir drc grid routing on the joined macro edges at the VDD bump offset (29.6; 10.0) (drop 1.82% VDD and 1.83% VSS; stale ir pending row),,,,,0 (deck),21791,13.3,r30_feed_offset.rst

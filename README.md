@@ -90,8 +90,8 @@ across a hierarchy does not apply.
 | rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23, own congestion check | met |
 | routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 flow; r26, sign-off routing | met |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r26, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | not judged by sign-off in r23 to r28 (invalid memory figure in the limits, see below); flow analysis 4.3% at the corner SRAMs on each rail, 2.2% (VDD) and 2.4% (VSS) at the worst cell | r23, flow analysis of the release layout | open |
-| power | workload at TT | 193.7 mW, of which 85.1 mW in the SRAMs (estimate) | r23 and r26 (the same report), sign-off power report (the check refused the then invalid memory figure, see below) | measured |
+| static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
+| power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r29 and r30, sign-off power | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
 | throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r26 | met |
@@ -117,7 +117,13 @@ Closed:
   GDS, with the routed netlist proved equal to the RTL.
 - The supply grid derived for 2% in the floorplan notes: M9 and M8 used
   densely over the band and the macros, SRAM stripes joined at every
-  crossing (runs r18 to r20).
+  crossing (runs r18 to r20), and since release 1.1 the macro grids joined
+  to the core mesh at the macro edges.
+- The static drop: 1.82% (VDD) and 1.83% (VSS) in the sign-off analysis
+  (run r30), with the block placed on the chip's bump lattice as the
+  integration notes require (a VDD bump's centre at (29.6, 10.0) um in the
+  block's frame). Release 1.0's layout, at the first plan's offset, read
+  4.25% and 4.27% (run r29).
 - Hold repair: the scan chains are stitched again along the clock tree's
   leaves, which halved the hold cells after the tree (run r21).
 - The hand-off views (`make views`): GDS, LEF with the M9 straps as supply
@@ -132,23 +138,6 @@ Closed:
 
 Open:
 
-- The static IR drop misses 2% at the corner SRAMs of the north row (4.3%
-  on each rail in the flow's analysis of r23) and reaches 2.2% and 2.4% at
-  the worst cell. Three grids were built and analysed (runs r18 to r20); the
-  floorplan notes give the shares and what limits them: the corner SRAMs
-  lie 95 um from their rail's nearest bump, and the rails and stacks carry
-  most of the cells' drop (`signoff/pending`, ir).
-- Until the specification's limits were corrected, they gave the 64x256
-  SRAM a memory figure of 0.0, because that macro's Liberty power is already
-  above the specification's 2.5 mW. The power setting takes only figures
-  above zero, so that was an invalid limit, and the power check refused it
-  after writing its report (runs r23 to r28): neither the power figures nor
-  the static drop were judged by sign-off, and the flow's own drop analysis
-  (`make ir`) stood in. The pending list carried this as a 'tool:' row,
-  which was wrong: the command was right to refuse the figure. The
-  corrected limits leave the 64x256 out of the memory figures, it counts at
-  its Liberty power alone, and the power row is gone from
-  `signoff/pending`.
 - The base matrix is our own table of the mother code's shape, because the
   standard's shift table is not available. The ROM is generated, so the
   standard's table can replace it (`signoff/pending`, base_matrix). For the
@@ -156,8 +145,9 @@ Open:
   rates, but not the standard's code: it must not go to silicon until the
   table is replaced and the bench and sign-off run again.
 - The release-bar run of release 1.0 (r28) ends SIGNOFF FAIL: power and ir
-  (the two rows above) and record (the release commit carries r16's
-  figures; see Release 1.0).
+  (the rows that the pending list then held; see Release 1.0 for why the
+  power row was wrong) and record (the release commit carries r16's
+  figures).
 - Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS.
 
 ## RTL freeze
