@@ -261,44 +261,42 @@ is the chip's to honour and the block's to choose, so it was derived from
 the drop's shares, as the grid was.
 
 Spread. ``scripts/feed_plan.py`` takes each rail's M8 and M9 as one sheet
-(M9 north-south at 1.27 ohm a square, M8 east-west at 1.62 over the core
-and 2.20 over the macros), draws each instance's workload current where it
+(M9 north-south at 1.27 ohm a square, M8 east-west at 1.62 over the core and
+2.20 over the macros), draws each instance's workload current where it
 stands, each SRAM's evenly over its outline, holds the sheet at the feed
 points of an offset and solves it on a 1 um grid. Over the 200 offsets of
-one period at a 5 um step, the best offsets leave 6 mV of spread at the
-worst cell and 5 mV at the worst SRAM, against 9.3 and 12.4 mV at the first
-plan. That would have left about 5 mV for the rails and stacks, which
-r23's shares (section Power grid) put at 5.3 mV at the worst cell.
+one period at a 5 um step, the best offsets leave 6.2 mV of spread at the
+worst cell and 5.4 mV at the worst SRAM, against 9.3 and 12.4 mV at the
+first plan. That would leave 7.8 mV of the 14 mV for the rails and stacks,
+which r23's shares (section Power grid) put at 5.3 mV at the worst cell.
 
-The analysis did not follow the plan. ``make ir`` at the planned best
-offsets, on the release layout, took the corner SRAMs to under 1.9% but put
-the pin channels of the south row at 3.2% (VDD) and 3.4% (VSS), at their
-south ends (offsets (65, 20) and (20, 10)). The cause is in the grid: with
-every core mesh array at a macro edge removed, a macro column (the APP and
-VC SRAMs of a lane group, or an input-buffer or check SRAM) and each pin
+The analysis did not follow the plan. ``make ir`` at two of the planned best
+offsets, (65, 20) and (20, 10), on the release layout, took the corner SRAMs
+to under 1.9% but put the pin channels of the south row at 3.0 to 3.2% (VDD)
+and 3.4% (VSS), at their south ends. The cause is in the grid: with every
+core mesh array at a macro edge removed, a macro column (the APP and VC
+SRAMs of a lane group, or an input-buffer or check SRAM) and each pin
 channel between two columns meet the rest of the grid only through the band,
-where their M9 straps cross the band's M8. A column or channel without a
-pad of a rail over it draws that rail's current down its M9 straps from the
-band, up to 84 um in a south channel of 24 um and 135 um in a north
-column. With the sheet cut at the macro edges, the plan read 11.5 to
-18.1 mV at the channels for those offsets and found no offset whose worst
-node stays under 16 mV: on this grid no offset
-puts a pad of each rail over every column and channel, because the south
-channels (24 um wide) and the macro columns (33 um) want the lattice at
-different places within its period.
+where their M9 straps cross the band's M8. A column or channel without a pad
+of a rail over it draws that rail's current down its M9 straps from the
+band, up to 84 um in a south channel of 24 um and 135 um in a north column.
+With the sheet cut at the macro edges, the plan read 11.5 to 18.1 mV at the
+channels for those offsets and found no offset whose worst node stays under
+16 mV: on this grid no offset puts a pad of each rail over every column and
+channel, because the south channels (24 um wide) and the macro columns (33
+um) want the lattice at different places within its period.
 
 The grid change follows: keep the core mesh arrays at the macro edges
 wherever no macro-grid array faces them (section Power grid), which joins a
-column to its channels wherever an M9 strap of the net straddles the edge.
-A strap straddles an edge for one net at most, and at some edges for
-neither, so some columns stay apart: the VC and APP column of lane group 0
-on VDD at its east edge, the input-buffer pin channel on VDD, and the VC B1
-column (x 192.07 to 225.32 um) on both rails. The offset then has to put a
-VDD pad over that channel's first strap (x = 36.45 um), which needs the
-lattice's x at 29.3 um or more within the period, and a VSS pad over the
-VC B1 column's last VSS strap (x = 222.75 um), which needs 29.9 um or
-less. The offsets in that
-window read 1.82% at most; y matters much less.
+column to its channels wherever an M9 strap of the net straddles the edge. A
+strap straddles an edge for one net at most, and at some edges for neither,
+so some columns stay apart: the VC and APP column of lane group 0 on VDD at
+its east edge, the input-buffer pin channel on VDD, and the VC B1 column (x
+192.07 to 225.32 um) on both rails. The offset then has to put a VDD pad
+over that channel's first strap (x = 36.45 um), which needs the lattice's x
+at 29.3 um or more within the period, and a VSS pad over the VC B1 column's
+last VSS strap (x = 222.75 um), which needs 29.9 um or less. The offsets in
+that window read 1.82% at most; y matters much less.
 
 Planned against analysed, on each rail's worst node (spread share from the
 plan; total from ``make ir`` with the workload power of r29):
@@ -320,17 +318,18 @@ planned and 10.2 mV analysed at r23's worst cell) but not where straps of
 one net end at a macro edge, which the sheet cannot see. The offsets were
 therefore judged by ``make ir``, in the window that the strap positions
 give. The chosen offset puts a VDD bump's centre at (29.6, 10.0) um in the
-block's frame (R0), in the middle of the 0.6 um window in x; at y from 5
-to 20 um the analysis reads 1.82 to 1.84%. The drop at other offsets, which
-the integration notes give, is the cost of a placement off the lattice.
-Sign-off judged the chosen offset on the release 1.1 layout in run r30:
-1.82% on VDD (12.7 mV) and 1.83% on VSS (12.8 mV), both in the pin
-channel between check memories A1 and B1 at the south edge, with the worst SRAMs at 1.17% (VDD, VC B0) and 1.40% (VSS, VC B1);
-the flow's analysis read the same to 0.1 mV. ``doc/images/drop_map.png`` is
-the drop map of that sign-off analysis, written by ``scripts/ir_summary.py``
-from the command's ``ir/NET.voltage.csv``: VDD left, VSS right, the worst
-drop in each 2 um square, dark blue for none (and the macros, which have no
-cell pins), olive at 1%, red at 2% and white above.
+block's frame (R0), in the middle of the 0.6 um window in x; at y from 5 to
+20 um the analysis reads 1.82 to 1.84%. The drop at other offsets, which the
+integration notes give, is the cost of a placement off the lattice. Sign-off
+judged the chosen offset on the release 1.1 layout in run r30: 1.82% on VDD
+(12.7 mV) and 1.83% on VSS (12.8 mV), both in the pin channel between check
+memories A1 and B1 at the south edge, with the worst SRAMs at 1.17% (VDD, VC
+B0) and 1.40% (VSS, VC B1); the flow's analysis read the same to 0.1 mV.
+``doc/images/drop_map.png`` is the drop map of that sign-off analysis,
+written by ``scripts/ir_summary.py`` from the command's
+``ir/NET.voltage.csv``: VDD left, VSS right, the worst drop in each 2 um
+square, dark blue for none (and the macros, which have no cell pins), olive
+at 1%, red at 2% and white above.
 
 Scan chains
 -----------
