@@ -8,17 +8,20 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
-The views and figures are those of release 1.0 (commit e4d3352). Its layout
-is the one that run r23 built, to the same file, and run r26 signed it off
-from a clean checkout with the verdict SIGNOFF OPEN: every check passed but
-the power check, which refused the memory figure of the 64x256 SRAM that
-the specification's limits then held, and the static drop check, which
-therefore did not run (section Power). That figure, 0.0, was an invalid
-limit, since the power setting takes only figures above zero; the limits
-have since been corrected. Under the release bars (run r28) the same two checks fail, with
-the record check, since the release commit carries an earlier layout's
-figures; the verdict is SIGNOFF FAIL. The block is not signed off until
-power and the static drop are closed.
+The views and figures are those of release 1.1, the commit that carries the
+sign-off record of run r31. Its cells and signal wiring are those of release
+1.0 (commit e4d3352, whose layout run r23 built) to the byte, so the timing,
+clock and view figures of r23 and r26 below hold for it; only the supply
+grid differs, at the macro edges. Run r31 signed release 1.1 off from a
+clean checkout with the verdict SIGNOFF PASS, power and the static drop
+judged (section Power). The drop figure holds only with the block placed on
+the chip's bump lattice as section Static drop and the bump lattice
+requires. The release bars have not yet been run on release 1.1. Release 1.0
+ended SIGNOFF OPEN (run r26): the power check refused the memory figure of
+the 64x256 SRAM that the specification's limits then held, 0.0, an invalid
+limit since the power setting takes only figures above zero, and the drop
+check therefore did not run; under the release bars (run r28) the verdict
+was SIGNOFF FAIL.
 
 Clocks
 ------

@@ -10,6 +10,7 @@ pilotfish_ldpc,exceptions,6
 pilotfish_ldpc,hold_slack_ns,0.006441
 pilotfish_ldpc,max_delays_ns,0.678
 pilotfish_ldpc,period_ns,0.678
+pilotfish_ldpc,power_mw,193.683
 pilotfish_ldpc,setup_slack_ns,0.007649
 pilotfish_ldpc,synth_cells,100258
 pilotfish_ldpc,timed_endpoints,140262

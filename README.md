@@ -9,10 +9,51 @@ level on ASAP7 at 1.475 GHz (678 ps), with 18 SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The routed block of release 1.0 (runs r23 and r26 built the same layout):
-APP and VC macros in the north row, input buffer and check memories in the
-south row, rotator and lanes in the band between them, with the signal
-wiring drawn over them.
+The routed block of release 1.0 (runs r23 and r26 built the same layout),
+whose cells and signal wiring release 1.1 keeps to the byte: APP and VC
+macros in the north row, input buffer and check memories in the south row,
+rotator and lanes in the band between them, with the signal wiring drawn
+over them. The supply grid, which release 1.1 changes at the macro edges,
+is not drawn.
+
+## Release 1.1
+
+Release 1.1 is the commit that renews `runs/signoff.csv` with the figures of
+run r31 and adds this section: RTL 2943005 and the outline of release 1.0,
+with the supply grid's M8-M9 arrays kept at the macro edges where no
+macro-grid array faces them, and the chip's bump lattice placed in the
+block's frame so that a VDD bump's centre lies at (29.6, 10.0) um. The
+cells and signal wiring are those of release 1.0 to the byte. The
+integration notes state the placement requirement and what a placement off
+the lattice costs (section Static drop and the bump lattice).
+
+Its sign-off record is run r31, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 32bfe0d (the same flow, constraints and RTL as the
+release commit) with an empty build folder, alone on the machine, placed so
+that the lock is compared. It built the flow from synthesis to the GDS
+(the same `final.def` and `final.odb`, by SHA-256, as runs r30 and the CI
+dry run at 32bfe0d), ran every check of the sign-off command in both modes,
+renewed `runs/signoff.csv`, and then ran the view checks, in 139 minutes.
+The verdict was:
+
+    SIGNOFF PASS pilotfish_ldpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Power was judged: 193.68 mW on the workload at TT.
+- The static drop was judged: 1.82% on VDD (12.7 mV) and 1.83% on VSS
+  (12.8 mV), against the specification's 2%.
+- The lock was compared and passed. Record was not applicable: `--record`
+  writes the figures (16, power among them) rather than comparing them.
+- The view checks passed: the timing models at SS and FF within their
+  tolerance on all 1,208 arcs (worst +9.33 ps and +5.81 ps, both
+  pessimistic), and the LEF against the final DEF.
+- The pending list holds only base_matrix, the project's own row, which no
+  check carries: the block decodes a code of the standard's shape with the
+  project's own shift table, and must not go to silicon until the standard's
+  table replaces it and the bench and sign-off run again.
+
+The release-bar run of release 1.1 (`signoff run --release` on a clean
+checkout of the release commit) has not run yet: it needs the release
+commit, and it is the next run.
 
 ## Release 1.0
 
@@ -70,32 +111,33 @@ before its verdict; r28 is the whole one.
 
 ## Targets and results
 
-Sign-off figures come from run r26 (release 1.0, commit e4d3352) and the
-flow's figures from r23 (commit d85b72c), which built the same layout,
-unless the run column names another. SRAM timing and power rest on the kit's
-typical-only macro model and the specification's memory power figures, so
-those figures are estimates. The block is one flat level, so flat timing
-across a hierarchy does not apply.
+Sign-off figures come from run r31 (the sign-off record of release 1.1) and
+the flow's figures from r23 (commit d85b72c), whose cells and signal wiring
+are release 1.1's, unless the run column names another. Release 1.0's
+record, r26, gave the same timing, clock and routing figures. SRAM timing
+and power rest on the kit's typical-only macro model and the specification's
+memory power figures, so those figures are estimates. The block is one flat
+level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift (resets timed as shift inputs): +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF | r26, sign-off slack | met |
-| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r26, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r26, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r26, sign-off slack and clocks; r23, own clock-tree check | met |
-| core insertion delay | at most 380 ps at SS | mean 300.1 ps, latest 351.5 ps | r23, own clock-tree check | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r26, sign-off clocks | met |
-| SLVT share | at most 28% of cells | 13.3% | r23, own SLVT check | met |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift (resets timed as shift inputs): +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF | r31, sign-off slack | met |
+| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r31, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r31, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r31, sign-off slack and clocks; r23 and r30, own clock-tree check | met |
+| core insertion delay | at most 380 ps at SS | mean 300.1 ps, latest 351.5 ps | r23 and r30, own clock-tree check | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r31, sign-off clocks | met |
+| SLVT share | at most 28% of cells | 13.3% | r23 and r30, own SLVT check | met |
 | outline | rectangle, aspect 1.0 to 1.3, frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2 | frozen at RTL freeze; die-area goal | met |
-| rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23, own congestion check | met |
-| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 flow; r26, sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r26, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
-| power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r29 and r30, sign-off power | measured |
+| rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23 and r30, own congestion check | met |
+| routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 and r30 flow; r31, sign-off routing | met |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r31, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r31 and r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
+| power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r31 (and r29, r30), sign-off power | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
-| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r26 | met |
-| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 (100,258 as the sign-off size check counts them) | r26 | see below |
+| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r31 | met |
+| size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 (100,258 as the sign-off size check counts them) | r31 | see below |
 
 LANES is 128. The first full synthesis gave 99,950 cells, inside the
 corrected estimate of 80,000 to 100,000 of the design review (finding R12).
@@ -148,7 +190,9 @@ Open:
   (the rows that the pending list then held; see Release 1.0 for why the
   power row was wrong) and record (the release commit carries r16's
   figures).
-- Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS.
+- Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS;
+  release 1.1's (r31) ended SIGNOFF PASS.
+- The release-bar run of release 1.1 has not run yet (see Release 1.1).
 
 ## RTL freeze
 
