@@ -193,6 +193,17 @@ Open:
 - Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS;
   release 1.1's (r31) ended SIGNOFF PASS.
 - The release-bar run of release 1.1 has not run yet (see Release 1.1).
+- The static drop meets 2% only with the block placed on the chip's bump
+  lattice within 0.3 um in x of the required offset: with the VDD bump at
+  x = 29.0 and 31.0 um, just outside the window, the flow's analysis reads
+  2.44% and 2.69%, and 4.27% at the first plan's offset (integration notes, section Static drop and the bump
+  lattice). The window is set by two parts of the grid that are fed only
+  from pads directly over them; widening it needs a grid or macro change at
+  those places, which release 1.1 does not make.
+- The planning sheet (`scripts/feed_plan.py`) does not see where one net's
+  straps end at a macro edge, so it planned the spread well only where the
+  grid is continuous; the offset was chosen by the flow's analysis, not by
+  the plan (floorplan notes, section Feed offset).
 
 ## RTL freeze
 
