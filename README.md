@@ -18,14 +18,15 @@ is not drawn.
 
 ## Release 1.1
 
-Release 1.1 is the commit that renews `runs/signoff.csv` with the figures of
-run r31 and adds this section: RTL 2943005 and the outline of release 1.0,
-with the supply grid's M8-M9 arrays kept at the macro edges where no
-macro-grid array faces them, and the chip's bump lattice placed in the
-block's frame so that a VDD bump's centre lies at (29.6, 10.0) um. The
-cells and signal wiring are those of release 1.0 to the byte. The
-integration notes state the placement requirement and what a placement off
-the lattice costs (section Static drop and the bump lattice).
+Release 1.1 is commit 1bd6132, which renews `runs/signoff.csv` with the
+figures of run r31 and adds this section; later commits change documents
+only. It holds RTL 2943005 and the outline of release 1.0, with the supply
+grid's M8-M9 arrays kept at the macro edges where no macro-grid array faces
+them, and the chip's bump lattice placed in the block's frame so that a VDD
+bump's centre lies at (29.6, 10.0) um. The cells and signal wiring are those
+of release 1.0 to the byte. The integration notes state the placement
+requirement and what a placement off the lattice costs (section Static drop
+and the bump lattice).
 
 Its sign-off record is run r31, `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of commit 32bfe0d (the same flow, constraints and RTL as the
