@@ -16,7 +16,8 @@ grid differs, at the macro edges. Run r31 signed release 1.1 off from a
 clean checkout with the verdict SIGNOFF PASS, power and the static drop
 judged (section Power). The drop figure holds only with the block placed on
 the chip's bump lattice as section Static drop and the bump lattice
-requires. The release bars have not yet been run on release 1.1. Release 1.0
+requires. The release bars passed too (run r32, SIGNOFF PASS on a clean
+checkout of the release commit, with the same figures). Release 1.0
 ended SIGNOFF OPEN (run r26): the power check refused the memory figure of
 the 64x256 SRAM that the specification's limits then held, 0.0, an invalid
 limit since the power setting takes only figures above zero, and the drop

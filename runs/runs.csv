@@ -30,3 +30,4 @@ r28,2943005,100258,339.984 x 315.63,signoff --release on release 1.0 at e4d3352 
 r29,2943005,100258,339.984 x 315.63,signoff --only power and ir on the release layout with the corrected limits (power 193.68 mW; drop 4.25% VDD and 4.27% VSS at the corner SRAMs),,,,,,21791,13.3,r29_release_power_ir.rst
 r30,2943005,100258,339.984 x 315.63,signoff --only power ir drc grid routing on the joined macro edges at the VDD bump offset (29.6; 10.0) (drop 1.82% VDD and 1.83% VSS; stale ir pending row),,,,,0 (deck),21791,13.3,r30_feed_offset.rst
 r31,2943005,100258,339.984 x 315.63,release 1.1: make signoff --record from a clean checkout at 32bfe0d alone (139 min; SIGNOFF PASS; drop 1.82% VDD and 1.83% VSS; power 193.68 mW),7.6,0.0,6.4,0,0 (deck),21791,13.3,r31_release_signoff.rst
+r32,2943005,100258,339.984 x 315.63,signoff --release on release 1.1 at 1bd6132 from a clean checkout alone (flow 10 min + 104 min; SIGNOFF PASS 29 passed; record 18 of 18 against r31),7.6,0.0,6.4,0,0 (deck),21791,13.3,r32_release_bars.rst

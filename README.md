@@ -52,9 +52,22 @@ The verdict was:
   project's own shift table, and must not go to silicon until the standard's
   table replaces it and the bench and sign-off run again.
 
-The release-bar run of release 1.1 (`signoff run --release` on a clean
-checkout of the release commit) has not run yet: it needs the release
-commit, and it is the next run.
+Its release-bar run is r32: `signoff run --release` on a clean checkout of
+exactly the release commit, 1bd6132, placed so that the lock is compared,
+with an empty build folder, alone on the machine. The checkout's flow built
+the recorded layout (`final.def`, `final.odb` and `synth.v` with r31's
+SHA-256; the GDS differs only in the time stamps of its headers), and the
+run took 104 minutes after the 10-minute flow. The verdict was:
+
+    SIGNOFF PASS pilotfish_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- No item failed. The lock was compared and passed.
+- The record check passed 18 of 18 items: every one of the 16 figures that
+  the release commit carries from r31 was measured again and printed equal
+  to its recorded value.
+- Every other item printed the same text as in r31, folder names aside,
+  and the power and drop analyses wrote the same files, so the figures of
+  r31 above stand for the release bars too.
 
 ## Release 1.0
 
@@ -112,8 +125,9 @@ before its verdict; r28 is the whole one.
 
 ## Targets and results
 
-Sign-off figures come from run r31 (the sign-off record of release 1.1) and
-the flow's figures from r23 (commit d85b72c), whose cells and signal wiring
+Sign-off figures come from run r31 (the sign-off record of release 1.1),
+which the release-bar run r32 measured again item for item, and the flow's
+figures from r23 (commit d85b72c), whose cells and signal wiring
 are release 1.1's, unless the run column names another. Release 1.0's
 record, r26, gave the same timing, clock and routing figures. SRAM timing
 and power rest on the kit's typical-only macro model and the specification's
@@ -122,19 +136,19 @@ level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift (resets timed as shift inputs): +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF | r31, sign-off slack | met |
-| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r31, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r31, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r31, sign-off slack and clocks; r23 and r30, own clock-tree check | met |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +7.6 ps at SS, +84.9 ps at TT, +125.0 ps at FF; shift (resets timed as shift inputs): +2,217.6 ps at SS, +2,369.4 ps at TT, +2,392.9 ps at FF | r31 and r32, sign-off slack | met |
+| hold | 8 ps uncertainty, SS and FF | +19.2 ps at SS, +12.0 ps at TT, +6.4 ps at FF, both modes | r31 and r32, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis | r31 and r32, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.3 ps of the mean (own check, limit 30 ps) | r31 and r32, sign-off slack and clocks; r23 and r30, own clock-tree check | met |
 | core insertion delay | at most 380 ps at SS | mean 300.1 ps, latest 351.5 ps | r23 and r30, own clock-tree check | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r31, sign-off clocks | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 34.9 ps; port skew 24.3 ps | r31 and r32, sign-off clocks | met |
 | SLVT share | at most 28% of cells | 13.3% | r23 and r30, own SLVT check | met |
 | outline | rectangle, aspect 1.0 to 1.3, frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2 | frozen at RTL freeze; die-area goal | met |
 | rotator region, global route | no layer above 90% | M4 62.5%, M2 60.7%, others lower | r23 and r30, own congestion check | met |
 | routing | signals M1 to M7, power M8 and M9, no router marker | 0 markers, 0 opens and shorts | r23 and r30 flow; r31, sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r31, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r31 and r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
-| power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r31 (and r29, r30), sign-off power | measured |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (218 of 1,088 windows, as the command samples them), LVS passed | r31 and r32, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r31, r32 and r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
+| power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r31 and r32 (and r29, r30), sign-off power | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
 | row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
 | throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r31 | met |
@@ -179,6 +193,10 @@ Closed:
   scan shift through all 16 chains, a four-state reset check, the timing
   model against flat timing and the abstract against the layout.
 
+- Release 1.1 is signed off: SIGNOFF PASS in its sign-off run from a clean
+  checkout (r31) and under the release bars on a clean checkout of the
+  release commit (r32).
+
 Open:
 
 - The base matrix is our own table of the mother code's shape, because the
@@ -191,9 +209,9 @@ Open:
   (the rows that the pending list then held; see Release 1.0 for why the
   power row was wrong) and record (the release commit carries r16's
   figures).
-- Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS;
-  release 1.1's (r31) ended SIGNOFF PASS.
-- The release-bar run of release 1.1 has not run yet (see Release 1.1).
+- Release 1.0's sign-off run ended SIGNOFF OPEN (r26), not SIGNOFF PASS.
+  Release 1.1 replaces it: its sign-off run (r31) and its release-bar run
+  (r32) both ended SIGNOFF PASS.
 - The static drop meets 2% only with the block placed on the chip's bump
   lattice within 0.3 um in x of the required offset: with the VDD bump at
   x = 29.0 and 31.0 um, just outside the window, the flow's analysis reads
@@ -234,7 +252,8 @@ eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
 pin-table`, `make checks`, `make picture`, `make ir` (the flow's own static
 drop analysis on a sign-off power report), `make regrid` (a trial grid on an
 existing layout) and `make signoff`, which runs every check of the sign-off
-command on the final layout and then the view checks (about three hours).
+command on the final layout and then the view checks (139 minutes in r31,
+with the flow).
 
 The project needs the sign-off command (`signoff`, the project's sign-off),
 Python 3 with NumPy and pytest, Verilator, OpenROAD with OpenSTA, KLayout,
