@@ -172,7 +172,8 @@ Findings
        counts at its Liberty power alone, and the 256x256 keeps 0.85 mW.
        The pending list's power row, which called the refusal a fault of the
        command, is gone.
-     - run r29 (power passed, 193.68 mW; drop judged on both rails)
+     - run r29 (power passed, 193.68 mW; drop judged on both rails); runs
+       r31 and r32 (whole sign-off and release bars, power passed)
    * - L2
      - major
      - The first bump plan centred the lattice on the block, which left the
@@ -186,4 +187,5 @@ Findings
        chip's bump lattice: a VDD bump's centre at (29.6, 10.0) um in its
        frame (floorplan notes, section Feed offset; integration notes,
        section Static drop).
-     - run r30 (sign-off power and drop at the new offset and grid)
+     - run r30 (sign-off power and drop at the new offset and grid); runs
+       r31 and r32 (whole sign-off and release bars, 1.82% and 1.83%)
