@@ -245,7 +245,7 @@ testbench run again in the simulator, the flow at full size through detailed
 routing, the ECO stage, fill and the GDS, the floorplan, scan, congestion,
 SLVT, clock-tree, routing and slack checks, the early sign-off on the placed
 DEF, the equivalence check of the routed netlist against the RTL, the scan
-shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit 32bfe0d, alone on the machine, passed all 15 steps (`ci: 15 passed, 0 failed, 0 not run, in 993 s`) in 16.6 minutes, 16 minutes 39 seconds with the installs, and built the release 1.1 layout (the same `final.def` and `final.odb` as run r30's). A dry run at the release 1.1 commit (1bd6132), also alone, passed all 15 steps in 1,071 s (17 minutes 59 seconds with the installs) with the same `final.def`. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
+shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit 32bfe0d, alone on the machine, passed all 15 steps (`ci: 15 passed, 0 failed, 0 not run, in 993 s`) in 16.6 minutes, 16 minutes 39 seconds with the installs, and built the release 1.1 layout (the same `final.def` and `final.odb` as run r30's). A dry run at the release 1.1 commit (1bd6132), also alone, passed all 15 steps in 1,071 s (17 minutes 59 seconds with the installs) with the same `final.def`, and one at commit 446041c (the release-bar record) all 15 in 763 s (12 minutes 47 seconds with the installs), again with the same `final.def`. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
 eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
