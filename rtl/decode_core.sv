@@ -37,8 +37,7 @@ module decode_core
   input  logic [1:0]          result_release,
 
   // OCCUPANCY
-  output logic [1:0]          slot_busy,
-  output logic                pressure_stop_pulse
+  output logic [1:0]          slot_busy
 );
 
   localparam int GROUP_LANES = 16;
@@ -134,7 +133,6 @@ module decode_core
     .park_rd_valid       (park_rd_valid),
     .result_release      (result_release),
     .slot_busy           (slot_busy),
-    .pressure_stop_pulse (pressure_stop_pulse),
     .app_rd_en_a         (app_rd_en_a),
     .app_rd_en_b         (app_rd_en_b),
     .app_rd_addr         (app_rd_addr),

@@ -35,7 +35,6 @@ module layer_scheduler
   output logic            park_rd_valid,
   input  logic [1:0]      result_release,
   output logic [1:0]      slot_busy,
-  output logic            pressure_stop_pulse,
 
   // APP READ, STAGE 0
   output logic            app_rd_en_a,
@@ -857,8 +856,8 @@ module layer_scheduler
   assign older = !younger;
 
   for (genvar s = 0; s < 2; s++) begin : gen_eligible
-    // A slot in its last row group is stopping already.
-    assign eligible[s] = state[s] == DECODE && !pressure_stop[s] && !(iteration[s] == limit[s] && group[s] == LAST_GROUP);
+    // A slot in its last row group, or whose early stop comes this cycle, is stopping already.
+    assign eligible[s] = state[s] == DECODE && !pressure_stop[s] && !(iteration[s] == limit[s] && group[s] == LAST_GROUP) && !(stop_now && decide_slot == 1'(s));
   end
 
   assign pressure_raise = armed && cw_waiting && ib_fill >= {1'b0, fill_mark} && eligible == 2'b11;
@@ -867,9 +866,9 @@ module layer_scheduler
     if (rst) begin
       armed <= 1'b1;
       younger <= 1'b0;
-      pressure_stop_pulse <= 1'b0;
     end else begin
-      pressure_stop_pulse <= pressure_raise;
+      // A raised stop that gives way to an early stop of the same slot leaves the
+      // condition disarmed: that slot frees as the stop would have, and its load arms it.
       if (pressure_raise) begin
         armed <= 1'b0;
       end else if (load_done) begin

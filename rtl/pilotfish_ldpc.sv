@@ -311,8 +311,7 @@ module pilotfish_ldpc
     .park_rd_valid       (park_rd_valid),
     .park_rd_data        (park_rd_data),
     .result_release      (result_release),
-    .slot_busy           (slot_busy),
-    .pressure_stop_pulse (pressure_stop_pulse)
+    .slot_busy           (slot_busy)
   );
 
   // OUTPUT

@@ -44,7 +44,6 @@ module decode_core_tb;
   logic [WORD_BITS-1:0] park_rd_data;
   logic [1:0]          result_release = '0;
   logic [1:0]          slot_busy;
-  logic                pressure_stop_pulse;
 
   decode_core dut (
     .clk                 (clk),
@@ -74,8 +73,7 @@ module decode_core_tb;
     .park_rd_valid       (park_rd_valid),
     .park_rd_data        (park_rd_data),
     .result_release      (result_release),
-    .slot_busy           (slot_busy),
-    .pressure_stop_pulse (pressure_stop_pulse)
+    .slot_busy           (slot_busy)
   );
 
   always #1 clk = !clk;
@@ -86,12 +84,18 @@ module decode_core_tb;
   string                test;
   int                   errors = 0;
   int                   cycles = 0;
-  int                   pressure_stops = 0;
+  int                   raised = 0;
+  int                   flagged = 0;
+  logic [1:0]           stop_seen = 2'b00;
 
+  // Every rise of a slot's pressure stop is a raise of the condition.
   always @(posedge clk) begin
     cycles <= cycles + 1;
-    if (pressure_stop_pulse) begin
-      pressure_stops <= pressure_stops + 1;
+    stop_seen <= {dut.u_scheduler.pressure_stop[1], dut.u_scheduler.pressure_stop[0]};
+    for (int s = 0; s < 2; s++) begin
+      if (!rst && dut.u_scheduler.pressure_stop[s] && !stop_seen[s]) begin
+        raised <= raised + 1;
+      end
     end
     if (cycles > TIMEOUT) begin
       $display("BENCH FAIL watchdog at cycle %0d", cycles);
@@ -215,6 +219,7 @@ module decode_core_tb;
       end
     end
     $display("case %0d slot %0d: status %08h, %0d park words checked at cycle %0d", index, slot, status, words, cycles);
+    count_status(status);
     release_slot(slot);
   endtask
 
@@ -239,7 +244,57 @@ module decode_core_tb;
       errors++;
     end
     $display("case %0d slot %0d: pressure stop after %0d row groups, status %08h", index, slot, groups, status);
+    count_status(status);
     release_slot(slot);
+  endtask
+
+  function automatic void count_status(input logic [31:0] status);
+    if (status[17]) begin
+      flagged++;
+    end
+  endfunction
+
+  // INPUT PRESSURE
+  // A complete codeword waits and the input buffer is above the mark of 200.
+  task automatic press(input logic on);
+    cw_waiting = on;
+    ib_fill = on ? 9'd250 : 9'd0;
+  endtask
+
+  // Pressure from the cycle of a slot's early stop until that slot is free.
+  task automatic press_at_stop(input logic slot);
+    while (!(dut.u_scheduler.stop_now && dut.u_scheduler.decide_slot == slot)) begin
+      @(negedge clk);
+    end
+    press(1'b1);
+    while (!slot_free[slot]) begin
+      @(negedge clk);
+    end
+    press(1'b0);
+  endtask
+
+  // Pressure while the group that ends a converging codeword early is in flight.
+  task automatic press_in_flight(input int index, input logic slot);
+    int groups;
+    groups = int'(expected_status(index) & 32'hFF);
+    while (!(dut.u_scheduler.row_groups[slot] == 8'(groups - 1) && dut.u_scheduler.in_flight[slot] != 2'd0)) begin
+      @(negedge clk);
+    end
+    press(1'b1);
+    while (!slot_free[slot]) begin
+      @(negedge clk);
+    end
+    press(1'b0);
+  endtask
+
+  task automatic expect_pressure(input int raises, input int flags, input string what);
+    $display("%s: %0d pressure stops raised, %0d status words with the pressure flag", what, raised, flagged);
+    if (raised != raises || flagged != flags) begin
+      $display("ERROR %s: expected %0d raised and %0d flagged", what, raises, flags);
+      errors++;
+    end
+    raised = 0;
+    flagged = 0;
   endtask
 
   // TESTS
@@ -299,10 +354,32 @@ module decode_core_tb;
           end
         join
         check_result(CONVERGING_B, 1'b1);
-        if (pressure_stops != 1) begin
-          $display("ERROR %0d pressure stops, expected one", pressure_stops);
-          errors++;
-        end
+        expect_pressure(1, 1, "pressure");
+      end
+
+      // no pressure stop is raised in the cycle of either slot's early stop; one raised
+      // while the older slot's last group is in flight gives way to its early stop
+      "race": begin
+        load(PRESSURE, 1'b0);
+        load(CONVERGING_A, 1'b1);
+        press_at_stop(1'b1);
+        check_result(PRESSURE, 1'b0);
+        check_result(CONVERGING_A, 1'b1);
+        expect_pressure(0, 0, "younger slot stops early");
+
+        load(CONVERGING_A, 1'b0);
+        load(PRESSURE, 1'b1);
+        press_at_stop(1'b0);
+        check_result(CONVERGING_A, 1'b0);
+        check_result(PRESSURE, 1'b1);
+        expect_pressure(0, 0, "older slot stops early");
+
+        load(CONVERGING_A, 1'b0);
+        load(PRESSURE, 1'b1);
+        press_in_flight(CONVERGING_A, 1'b0);
+        check_result(CONVERGING_A, 1'b0);
+        check_result(PRESSURE, 1'b1);
+        expect_pressure(1, 0, "older slot's early stop in flight");
       end
 
       default: begin

@@ -3,7 +3,7 @@ set -e
 BUILD=${BUILD:-build/core}
 mkdir -p "$BUILD"
 python3 tests/core/make_vectors.py "$BUILD/vectors.hex"
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module decode_core_tb \
+verilator --binary --timing -j "${JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --top-module decode_core_tb \
     --Mdir "$BUILD/obj" -o decode_core_tb \
     rtl/pilotfish_pkg.sv rtl/edge_rom.sv rtl/group_rom.sv \
     models/fakeram7_64x256.sv models/fakeram7_256x256.sv tests/core/kit_cells.sv \
@@ -13,7 +13,7 @@ verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module de
 
 passed=0
 failed=0
-for test in pair limits pressure; do
+for test in pair limits pressure race; do
     "$BUILD/obj/decode_core_tb" +test=$test +vectors="$BUILD/vectors.hex" > "$BUILD/$test.log" 2>&1 || true
     if grep -qx "BENCH PASS" "$BUILD/$test.log" && ! grep -q "BENCH FAIL\|%Error" "$BUILD/$test.log"; then
         echo "$test: pass"
