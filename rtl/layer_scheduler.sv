@@ -159,6 +159,7 @@ module layer_scheduler
   logic [1:0] park_macro_index [2];
   logic       park_issue_done [2];
   logic       result_pending [2];
+  logic       parked_behind [2];               // parked codeword is younger than the other slot's
   logic [31:0] result_status [2];
   logic [WORDS-1:0] pending [2];               // scoreboard of APP writes to come
   logic [6:0] rotation [2][WORDS];             // ts of every APP word
@@ -852,15 +853,19 @@ module layer_scheduler
   logic pressure_raise;
   logic older;
   logic [1:0] eligible;
+  logic [1:0] blocked;
 
   assign older = !younger;
 
   for (genvar s = 0; s < 2; s++) begin : gen_eligible
     // A slot in its last row group, or whose early stop comes this cycle, is stopping already.
     assign eligible[s] = state[s] == DECODE && !pressure_stop[s] && !(iteration[s] == limit[s] && group[s] == LAST_GROUP) && !(stop_now && decide_slot == 1'(s));
+    // A finished slot whose park area can only be given back after the other slot's
+    // codeword has gone out.
+    assign blocked[s] = state[s] == PARK_WAIT && parked_behind[s];
   end
 
-  assign pressure_raise = armed && cw_waiting && ib_fill >= {1'b0, fill_mark} && eligible == 2'b11;
+  assign pressure_raise = armed && cw_waiting && ib_fill >= {1'b0, fill_mark} && eligible[older] && (eligible[younger] || blocked[younger]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -915,6 +920,7 @@ module layer_scheduler
         early[s] <= 1'b0;
         result_pending[s] <= 1'b0;
         result_status[s] <= 32'd0;
+        parked_behind[s] <= 1'b0;
       end else begin
 
         // FIRST EDGE OF A GROUP
@@ -1085,9 +1091,14 @@ module layer_scheduler
           state[s] <= FREE;
           result_pending[s] <= 1'b1;
           result_status[s] <= status_word;
+          parked_behind[s] <= younger == 1'(s) && state[1 - s] != FREE;
+        end
+        if (park_end && rp5_slot != 1'(s)) begin
+          parked_behind[s] <= 1'b0;
         end
         if (result_release[s]) begin
           result_pending[s] <= 1'b0;
+          parked_behind[s] <= 1'b0;
         end
 
         // WRITE SEQUENCER

@@ -7,7 +7,7 @@ module decode_core_tb;
   localparam int PARK_WORDS = 19;
   localparam int CRC_WORDS = 10;
   localparam int BLOCK = 1 + APP_WORDS + PARK_WORDS + CRC_WORDS;
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int TIMEOUT = 200000;
 
   // case blocks of the vector file
@@ -17,6 +17,7 @@ module decode_core_tb;
   localparam int FAILING_LIMIT_2 = 3;
   localparam int PRESSURE = 4;
   localparam int CONVERGING_C = 5;
+  localparam int STUCK = 6;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
@@ -287,6 +288,19 @@ module decode_core_tb;
     press(1'b0);
   endtask
 
+  task automatic wait_park_wait(input logic slot);
+    while (dut.u_scheduler.state[slot] != dut.u_scheduler.PARK_WAIT) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic expect_decoding(input logic slot, input string what);
+    if (dut.u_scheduler.state[slot] != dut.u_scheduler.DECODE) begin
+      $display("ERROR %s: slot %0d is not in decode", what, slot);
+      errors++;
+    end
+  endtask
+
   task automatic expect_pressure(input int raises, input int flags, input string what);
     $display("%s: %0d pressure stops raised, %0d status words with the pressure flag", what, raised, flagged);
     if (raised != raises || flagged != flags) begin
@@ -380,6 +394,41 @@ module decode_core_tb;
         check_result(CONVERGING_A, 1'b0);
         check_result(PRESSURE, 1'b1);
         expect_pressure(1, 0, "older slot's early stop in flight");
+      end
+
+      // slot B has parked a codeword younger than slot A's and waits with the next one,
+      // so only a pressure stop of slot A lets the input go on
+      "blocked": begin
+        load(STUCK, 1'b0);
+        load(CONVERGING_A, 1'b1);
+        wait_result(1'b1);
+        load(CONVERGING_B, 1'b1);
+        wait_park_wait(1'b1);
+        expect_decoding(1'b0, "blocked");
+        press(1'b1);
+        check_pressure(STUCK, 1'b0);
+        press(1'b0);
+        check_result(CONVERGING_A, 1'b1);
+        check_result(CONVERGING_B, 1'b1);
+        expect_pressure(1, 1, "blocked");
+      end
+
+      // slot A waits only because its older result is not read out: no stop
+      "held": begin
+        load(CONVERGING_A, 1'b0);
+        load(STUCK, 1'b1);
+        wait_result(1'b0);
+        load(CONVERGING_B, 1'b0);
+        wait_park_wait(1'b0);
+        expect_decoding(1'b1, "held");
+        press(1'b1);
+        repeat (2000) @(negedge clk);
+        expect_decoding(1'b1, "held");
+        press(1'b0);
+        check_result(CONVERGING_A, 1'b0);
+        check_result(CONVERGING_B, 1'b0);
+        check_result(STUCK, 1'b1);
+        expect_pressure(0, 0, "held");
       end
 
       default: begin

@@ -23,6 +23,7 @@ CASES = (
     ("failing_limit_2", 7, 2, ("random", 14)),
     ("pressure", 5, 10, ("random", 15)),
     ("converging_c", 6, 3, ("noise", 16)),
+    ("stuck", 0, 10, ("random", 17)),
 )
 
 
