@@ -87,6 +87,7 @@ module decode_core_tb;
   int                   cycles = 0;
   int                   raised = 0;
   int                   flagged = 0;
+  int                   status_groups = 0;
   logic [1:0]           stop_seen = 2'b00;
 
   // Every rise of a slot's pressure stop is a raise of the condition.
@@ -103,6 +104,86 @@ module decode_core_tb;
       $finish;
     end
   end
+
+  // ROW-GROUP LATENCY
+  // From the stage-0 read of a group's last edge at the macros to the macro write of
+  // the group's first updated word. A group is tagged with that word's address when
+  // its first write leaves the scheduler, and the first macro write of the address in
+  // the slot's bank after that ends the measurement.
+  localparam int LATENCY_BOUND = 11;
+
+  typedef struct packed {
+    logic        known;
+    logic [7:0]  address;
+    logic [4:0]  group;
+    logic [31:0] read_cycle;
+  } group_read_t;
+
+  group_read_t group_reads [2][$];
+  int          latency_worst = 0;
+  int          latency_groups = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < 2; s++) begin
+        logic [2:0] bank_writes;
+        bank_writes = (s == 0) ? dut.u_app.wr_en_a : dut.u_app.wr_en_b;
+
+        // first write at the macros
+        if (bank_writes != 3'b000 && group_reads[s].size() != 0 && group_reads[s][0].known
+            && group_reads[s][0].address == dut.u_app.wr_addr) begin
+          int latency;
+          latency = cycles - int'(group_reads[s][0].read_cycle);
+          latency_groups++;
+          if (latency > latency_worst) begin
+            latency_worst = latency;
+          end
+          if (latency > LATENCY_BOUND) begin
+            $display("ERROR slot %0d row group %0d: latency %0d cycles, bound %0d", s, group_reads[s][0].group,
+                     latency, LATENCY_BOUND);
+            errors++;
+          end
+          void'(group_reads[s].pop_front());
+        end
+
+        // first write leaving the scheduler
+        if (dut.u_scheduler.app_wr_en && dut.u_scheduler.wp10_slot == 1'(s)) begin
+          foreach (group_reads[s][k]) begin
+            if (!group_reads[s][k].known) begin
+              if (group_reads[s][k].group == dut.u_scheduler.wp10_group) begin
+                group_reads[s][k].known = 1'b1;
+                group_reads[s][k].address = dut.u_scheduler.app_wr_addr;
+              end
+              break;
+            end
+          end
+        end
+
+        // last-edge read at the macros
+        if (dut.u_scheduler.rp0_valid && dut.u_scheduler.rp0_kind == 2'd0 && dut.u_scheduler.rp0_last
+            && dut.u_scheduler.rp0_slot == 1'(s) && (dut.u_scheduler.app_rd_en_a || dut.u_scheduler.app_rd_en_b)) begin
+          group_reads[s].push_back('{known: 1'b0, address: 8'd0, group: dut.u_scheduler.rp0_group,
+                                     read_cycle: 32'(cycles)});
+        end
+
+        // A load starts a new codeword. Groups read after an early stop are never
+        // written, but a known group must have reached the macros.
+        if (load_start && load_slot == 1'(s)) begin
+          latency_flush(s);
+        end
+      end
+    end
+  end
+
+  function automatic void latency_flush(input int slot);
+    foreach (group_reads[slot][k]) begin
+      if (group_reads[slot][k].known) begin
+        $display("ERROR slot %0d row group %0d: first write never reached the macros", slot, group_reads[slot][k].group);
+        errors++;
+      end
+    end
+    group_reads[slot].delete();
+  endfunction
 
   function automatic logic [WORD_BITS-1:0] header(input int index);
     return vectors[index * BLOCK];
@@ -250,6 +331,7 @@ module decode_core_tb;
   endtask
 
   function automatic void count_status(input logic [31:0] status);
+    status_groups += int'(status[7:0]);
     if (status[17]) begin
       flagged++;
     end
@@ -438,6 +520,15 @@ module decode_core_tb;
     endcase
 
     repeat (20) @(negedge clk);
+    for (int s = 0; s < 2; s++) begin
+      latency_flush(s);
+    end
+    $display("row-group latency: worst %0d cycles over %0d row groups, bound %0d", latency_worst, latency_groups,
+             LATENCY_BOUND);
+    if (latency_groups == 0 || latency_groups != status_groups) begin
+      $display("ERROR %0d row groups timed, %0d in the status words", latency_groups, status_groups);
+      errors++;
+    end
     $display("FIGURE cycles %0d", cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

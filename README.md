@@ -150,7 +150,7 @@ level, so flat timing across a hierarchy does not apply.
 | static IR drop | at most 2% per rail | 1.82% (VDD, 12.7 mV) and 1.83% (VSS, 12.8 mV) at the worst node, both in a south pin channel; worst SRAM 1.17% (VDD) and 1.40% (VSS); with the lattice placed as the integration notes require | r31, r32 and r30, sign-off ir (release 1.1 grid and feed offset); r29 read 4.25% and 4.27% on release 1.0 | met |
 | power | workload at TT | 193.68 mW, of which 85.14 mW in the SRAMs (estimate), 13.79 mW in the clock network, 2.74 mW leakage | r31 and r32 (and r29, r30), sign-off power | measured |
 | hold cells | none given | 8,180 after the tree and 13,442 at the end, against 14,677 and 21,469 in r15 | r23, r15, own count | measured |
-| row-group latency | at most 11 cycles | 11 cycles | core unit test | met |
+| row-group latency | at most 11 cycles | 11 cycles, worst of 1,824 row groups of both slots (stage-0 read of a group's last edge to the macro write of its first updated word) | core unit test, every run of `tests/core/run.sh`, which fails above 11 | met |
 | throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r31 | met |
 | size | about 80,000 cells, LANES 64 or 128 | 100,276 synthesized cells at LANES = 128 (100,258 as the sign-off size check counts them) | r31 | see below |
 
