@@ -28,7 +28,7 @@ LAYOUT_SETTINGS = $(THREADS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $
 
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow/config.mk tools/synth.tcl tools/tools.mk
 SETTINGS_synth = $(TOP) $(THREADS) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS)
-INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/power_grid.tcl
+INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/power_grid.tcl flow/pins.tsv
 INPUTS_scan_swap = $(BUILD)/floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 INPUTS_global_place = $(BUILD)/scan_swap.odb $(SDC_FILE) flow/setup.tcl flow/global_place.tcl
 INPUTS_scan_stitch = $(BUILD)/global_place.odb flow/setup.tcl flow/scan_stitch.tcl
@@ -110,7 +110,7 @@ $(BUILD)/reports/congestion.rpt: $(STAMPS)/congestion.sha
 checks: check-floorplan check-slvt check-congestion
 
 check-floorplan: $(BUILD)/placed.odb
-	python3 scripts/check_floorplan.py $(BUILD)/placed.def $(BUILD)/reports/settings.json --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def $(BUILD)/reports/settings.json --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --pins flow/pins.tsv
 
 check-slvt: $(BUILD)/placed.odb
 	python3 scripts/check_slvt.py $(BUILD)/placed.def
@@ -327,9 +327,9 @@ view-checks:
 
 VIEW_SUPPLY_LAYER = M9
 
-# The pin table in the integration notes is written from the final DEF.
+# The pin table in the integration notes is written from the final DEF, which must match the pin list.
 pin-table:
-	python3 scripts/pin_table.py $(VIEW_DEF) --source build/flow/final.def --update doc/integration.rst
+	python3 scripts/pin_table.py $(VIEW_DEF) --source build/flow/final.def --pins flow/pins.tsv --update doc/integration.rst
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, in a folder of its own, then the

@@ -456,7 +456,9 @@ Pin table
 ---------
 
 This section is written by ``scripts/pin_table.py`` from the final DEF (``build/flow/final.def``),
-and ``make pin-table`` writes it again. It is not edited by hand.
+and ``make pin-table`` writes it again. It is not edited by hand. The script
+refuses a DEF whose signal pins differ from the committed pin list
+(``flow/pins.tsv``), from which the floorplan places every pin.
 
 The outline is 339.984 um wide and 315.630 um high, with its origin at
 (0.000, 0.000). Positions are pin centres along the edge.

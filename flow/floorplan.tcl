@@ -78,7 +78,6 @@ foreach a $check_a b $check_b k {0 1} {
     set x [expr {max($x + $pair_width + $back_gap, $lanes_middle - $pair_width / 2)}]
     place_pair $a $b $x 0.0 $south_channel R180 MX
 }
-set east_start [expr {$x + $pair_width + $halo}]
 
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
@@ -112,19 +111,27 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 source flow/power_grid.tcl
 
 # PINS
-# The pins of the west and east edges sit on M4 within the band, those of the north and south
-# edges on M5.
-set pin_margin 5.0
-set west_east "[expr {$band_bottom + $pin_margin}]-[expr {$band_top - $pin_margin}]"
-set middle [expr {$die_width / 2}]
-set north_half [expr {$north_channel / 2 - $pin_margin}]
-set_io_pin_constraint -pin_names [get_ports llr_*] -region left:$west_east
-set_io_pin_constraint -pin_names [get_ports out_*] -region right:$west_east
-set_io_pin_constraint -pin_names [get_ports s_axi_*] -region bottom:[expr {$east_start + $pin_margin}]-[expr {$die_width - $pin_margin}]
-set_io_pin_constraint -pin_names [get_ports {clk axi_clk}] -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names [get_ports {rst_n axi_rst_n scan_en scan_mode scan_in[*] scan_out[*]}] \
-    -region top:[expr {$middle - $north_half}]-[expr {$middle + $north_half}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# Every signal pin goes exactly where the committed list puts it, in the order that the top-level
+# owner was given with the outline. The list was written once from the release layout and is
+# never written from a new one. It must name every port of the design, and no other.
+# -placed_status leaves the pins PLACED, as the release layout has them.
+set pin_list [open flow/pins.tsv]
+set listed {}
+foreach line [split [read $pin_list] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} continue
+    lassign [split $line "\t"] name edge layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+        error "the pin list names $name, which is no port of $::env(TOP)"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend listed $name
+}
+close $pin_list
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+        error "port [$bterm getName] is not in the pin list"
+    }
+}
 
 # SETTINGS
 # The floorplan and scan check reads these beside the placed DEF.

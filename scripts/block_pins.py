@@ -204,3 +204,10 @@ def position_along(box, edge, die):
     if edge in ("west", "east"):
         return (box[1] + box[3]) / 2 - die[1]
     return (box[0] + box[2]) / 2 - die[0]
+
+
+def nearest_edge(box, die):
+    """Edge of the outline nearest to a shape's centre."""
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    gaps = {"west": x - die[0], "north": die[3] - y, "east": die[2] - x, "south": y - die[1]}
+    return min(EDGES, key=lambda edge: gaps[edge])

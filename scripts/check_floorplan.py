@@ -4,6 +4,7 @@ import json
 import re
 import sys
 
+import block_pins
 from layout import footprint, read_def, read_lef_sizes
 
 # TARGETS
@@ -164,6 +165,48 @@ def check_pins(design, report):
     report.note(f"pins: {len(design.pins)} checked")
 
 
+# PIN LIST
+# The list gives every signal pin's layer and centre, and the size of its shape, in um.
+def read_pin_list(path):
+    pins = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if line.startswith("#") or line.startswith("pin\t") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                raise SystemExit(f"{path}:{number}: {len(fields)} fields, the pin list has 7")
+            name, edge, layer, *numbers = fields
+            if name in pins:
+                raise SystemExit(f"{path}:{number}: {name} is listed twice")
+            pins[name] = (edge, layer, *(float(value) for value in numbers))
+    if not pins:
+        raise SystemExit(f"{path} lists no pin")
+    return pins
+
+
+def check_pin_list(def_file, listed, report):
+    block = block_pins.read_def(def_file)
+    placed = {name: pin for name, pin in block.pins.items() if pin.use not in ("POWER", "GROUND")}
+    for name in sorted(set(listed) - set(placed)):
+        report.fail(f"pin {name} is in the pin list but not in the layout")
+    for name in sorted(set(placed) - set(listed)):
+        report.fail(f"pin {name} is in the layout but not in the pin list")
+    moved = 0
+    for name in sorted(set(placed) & set(listed)):
+        edge, layer, x, y, width, height = listed[name]
+        box = tuple(round(value * block.units) for value in
+                    (x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+        shapes = placed[name].shapes
+        found = block_pins.nearest_edge(shapes[0][1:], block.die) if len(shapes) == 1 else None
+        if len(shapes) != 1 or shapes[0] != (layer, *box) or found != edge:
+            moved += 1
+            drawn = ", ".join(f"{shape[0]} ({', '.join(f'{block.um(v):.3f}' for v in shape[1:])})" for shape in shapes)
+            report.fail(f"pin {name} is {drawn} on the {found} edge, the list has {layer} "
+                        f"({', '.join(f'{block.um(v):.3f}' for v in box)}) on the {edge} edge")
+    report.note(f"pin list: {len(listed)} listed, {len(placed)} placed, {moved} moved")
+
+
 # ROUTING LAYERS
 def check_layers(design, settings, report):
     low, high = settings["signal_layers"]
@@ -316,6 +359,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pins", required=True, help="the committed pin list")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -329,6 +373,7 @@ def main():
     check_keepouts(design, sizes, macros, settings, report)
     check_macros(design, macros, settings, report)
     check_pins(design, report)
+    check_pin_list(args.def_file, read_pin_list(args.pins), report)
     check_layers(design, settings, report)
     check_chains(design, report)
     if report.failures:

@@ -5,6 +5,7 @@ from collections import Counter
 from pathlib import Path
 
 from block_pins import EDGES, edge_of, position_along, read_def
+from pin_list import rows as list_rows
 
 BEGIN = ".. pin table begin"
 END = ".. pin table end"
@@ -53,6 +54,15 @@ def supply_rows(block):
     return rows
 
 
+def differences(block, pin_list):
+    """Lines of the committed pin list that the DEF does not reproduce, and the DEF's own."""
+    with open(pin_list) as file:
+        listed = {tuple(line.rstrip("\n").split("\t")) for line in file
+                  if line.strip() and not line.startswith("#") and not line.startswith("pin\t")}
+    placed = set(list_rows(block))
+    return sorted(listed - placed), sorted(placed - listed)
+
+
 def section(block, source):
     width, height = block.um(block.die[2] - block.die[0]), block.um(block.die[3] - block.die[1])
     lines = [
@@ -62,7 +72,9 @@ def section(block, source):
         "---------",
         "",
         f"This section is written by ``{COMMAND}`` from the final DEF (``{source}``),",
-        "and ``make pin-table`` writes it again. It is not edited by hand.",
+        "and ``make pin-table`` writes it again. It is not edited by hand. The script",
+        "refuses a DEF whose signal pins differ from the committed pin list",
+        "(``flow/pins.tsv``), from which the floorplan places every pin.",
         "",
         f"The outline is {width:.3f} um wide and {height:.3f} um high, with its origin at",
         f"({block.um(block.die[0]):.3f}, {block.um(block.die[1]):.3f}). Positions are pin centres along the edge.",
@@ -84,9 +96,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--update", type=Path, help="document whose marked section is replaced")
     parser.add_argument("--source", help="name of the DEF as the section gives it; default the path")
+    parser.add_argument("--pins", required=True, help="the committed pin list, which the DEF must match")
     args = parser.parse_args()
 
     block = read_def(args.def_file)
+    missing, extra = differences(block, args.pins)
+    for line in missing:
+        print(f"pin_table: the DEF does not match the pin list's {' '.join(line)}", file=sys.stderr)
+    for line in extra:
+        print(f"pin_table: the pin list does not hold the DEF's {' '.join(line)}", file=sys.stderr)
+    if missing or extra:
+        return 1
     text = section(block, args.source or args.def_file)
     if not args.update:
         sys.stdout.write(text)

@@ -13,8 +13,8 @@ def run(script, *args):
     return result.returncode, result.stdout + result.stderr
 
 
-def floorplan(def_file, settings=CASES / "floorplan.json"):
-    return run("check_floorplan.py", def_file, settings, "--lef", CASES / "cells.lef")
+def floorplan(def_file, settings=CASES / "floorplan.json", pins=CASES / "floorplan_pins.tsv"):
+    return run("check_floorplan.py", def_file, settings, "--lef", CASES / "cells.lef", "--pins", pins)
 
 
 def variant(tmp_path, source, old, new):
@@ -63,6 +63,50 @@ def test_floorplan_fails_a_missed_start_utilization(tmp_path):
     code, output = floorplan(CASES / "floorplan.def", settings)
     assert code == 1
     assert "FAIL utilization at the floorplan is 48.2%, not 56%" in output
+
+
+# PIN LIST
+# The case's list was written from its DEF, so each variant below is one change against the
+# order that the top-level owner holds.
+def test_floorplan_fails_two_pins_that_changed_places(tmp_path):
+    pins = variant(tmp_path, CASES / "floorplan_pins.tsv", "clk\tnorth\tM5\t50.000", "clk\tnorth\tM5\t51.000")
+    pins = variant(tmp_path, pins, "axi_clk\tnorth\tM5\t51.000", "axi_clk\tnorth\tM5\t50.000")
+    code, output = floorplan(CASES / "floorplan.def", pins=pins)
+    assert code == 1
+    assert ("FAIL pin axi_clk is M5 (50.988, 99.916, 51.012, 100.000) on the north edge, "
+            "the list has M5 (49.988, 99.916, 50.012, 100.000) on the north edge") in output
+    assert ("FAIL pin clk is M5 (49.988, 99.916, 50.012, 100.000) on the north edge, "
+            "the list has M5 (50.988, 99.916, 51.012, 100.000) on the north edge") in output
+    assert "pin list: 39 listed, 39 placed, 2 moved" in output
+
+
+def test_floorplan_fails_a_pin_one_unit_off(tmp_path):
+    pins = variant(tmp_path, CASES / "floorplan_pins.tsv", "scan_in[1]\tnorth\tM5\t31.000", "scan_in[1]\tnorth\tM5\t31.001")
+    code, output = floorplan(CASES / "floorplan.def", pins=pins)
+    assert code == 1
+    assert output.count("FAIL") == 1
+    assert "FAIL pin scan_in[1] is M5 (30.988, 99.916, 31.012, 100.000)" in output
+
+
+def test_floorplan_fails_a_pin_on_another_layer(tmp_path):
+    pins = variant(tmp_path, CASES / "floorplan_pins.tsv", "llr_valid\twest\tM4", "llr_valid\twest\tM6")
+    code, output = floorplan(CASES / "floorplan.def", pins=pins)
+    assert code == 1
+    assert "the list has M6 (0.030, 49.958, 0.054, 50.042) on the west edge" in output
+
+
+def test_floorplan_fails_a_missing_and_an_extra_pin(tmp_path):
+    pins = variant(tmp_path, CASES / "floorplan_pins.tsv", "scan_in[1]\t", "scan_in[99]\t")
+    code, output = floorplan(CASES / "floorplan.def", pins=pins)
+    assert code == 1
+    assert "FAIL pin scan_in[99] is in the pin list but not in the layout" in output
+    assert "FAIL pin scan_in[1] is in the layout but not in the pin list" in output
+
+
+def test_floorplan_cannot_run_without_its_pin_list(tmp_path):
+    code, output = floorplan(CASES / "floorplan.def", pins=tmp_path / "missing.tsv")
+    assert code != 0
+    assert "floorplan check: passed" not in output
 
 
 # SLVT SHARE
