@@ -7,6 +7,14 @@ create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chip may bring axi_clk to its pin up to 20 ps before or 40 ps after clk. Paths between
+# the domains reserve that skew on top of the 20 ps setup and 8 ps hold uncertainty of every path,
+# because the block's timing models carry no arc between the two clock pins.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 40
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 48
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 60
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 28
+
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
