@@ -246,11 +246,21 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(a
 
 $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
 $(BUILD)/views/$(TOP).v: $(BUILD)/final.v
-$(BUILD)/views/$(TOP).func.sdc: constraints/$(TOP).func.sdc
-$(BUILD)/views/$(TOP).shift.sdc: constraints/$(TOP).shift.sdc
-$(addprefix $(BUILD)/views/,$(VIEW_FILES)):
+$(BUILD)/views/$(TOP).gds $(BUILD)/views/$(TOP).v:
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The delivered SDC of each mode is read by the top without the sign-off installation. Its port
+# budgets count from the registers that the constraints choose on this layout, named as pins.
+HANDOFF_SPEF = $(BUILD)/views/$(TOP)_CORNER.spef
+$(BUILD)/views/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(BUILD)/final.v flow/handoff_sdc.tcl \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
+	@mkdir -p $(@D) $(LOGS)
+	HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$@ HANDOFF_NETLIST=$(BUILD)/final.v HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	    HANDOFF_LIBS_slow="$(VIEW_LIBS_slow)" HANDOFF_LIBS_typical="$(VIEW_LIBS_typical)" HANDOFF_LIBS_fast="$(VIEW_LIBS_fast)" \
+	    sta -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(LOGS)/handoff_$*.sdc.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$*.sdc.log; exit 1; }
+	@grep "^handoff_sdc:" $(LOGS)/handoff_$*.sdc.log
 
 $(BUILD)/views/$(TOP)_%.lib $(BUILD)/views/$(TOP)_%.spef: $(BUILD)/final.odb $(SDC_FILE) flow/views.tcl
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
@@ -291,7 +301,8 @@ regrid:
 
 # VIEW CHECKS
 # The timing models at SS and FF are held to flat timing of the routed netlist with the SPEF
-# that each model was written from, and the abstract to the final DEF. Every path can be given
+# that each model was written from and the delivered functional SDC, the abstract to the final
+# DEF, and each delivered SDC must be read alone. Every path can be given
 # on the command line, so the checks also run on a layout built elsewhere. The flat timing
 # runs every time, since it checks the layout as it stands.
 .PHONY: view-checks pin-table
@@ -311,15 +322,24 @@ VIEW_SPEF ?= $(VIEW_DIR)/$(TOP)_CORNER.spef
 
 define check_timing_model
 { rm -f $(VIEW_CHECK_DIR)/$(1).ports.tsv; PORT_TIMING_LIBS="$(VIEW_LIBS_$(1))" PORT_TIMING_NETLIST=$(VIEW_NETLIST) PORT_TIMING_SPEF=$(subst CORNER,$(1),$(VIEW_SPEF)) \
-    PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/$(1).ports.tsv sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/port_timing.tcl \
+    SDC_FILE=$(VIEW_DIR)/$(TOP).func.sdc PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/$(1).ports.tsv sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/port_timing.tcl \
     > $(VIEW_CHECK_DIR)/$(1).ports.log 2>&1; \
     python3 scripts/compare_timing_model.py $(VIEW_DIR)/$(TOP)_$(1).lib $(VIEW_CHECK_DIR)/$(1).ports.tsv \
     --cell $(TOP) --corner $(VIEW_CORNER_NAME_$(1)) --tolerance $(VIEW_TOLERANCE_PS) --pessimism $(VIEW_PESSIMISM_PS) || status=1; };
 endef
 
+# The delivered SDC of each mode is read alone, in a session where no file can be sourced.
+VIEW_SDC_MODES = func shift
+define check_handoff_sdc
+{ HANDOFF_SDC=$(VIEW_DIR)/$(TOP).$(1).sdc HANDOFF_LIBS="$(VIEW_LIBS_slow)" HANDOFF_NETLIST=$(VIEW_NETLIST) \
+    sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/handoff_sdc_check.tcl > $(VIEW_CHECK_DIR)/$(1).sdc.log 2>&1 || status=1; \
+    grep -E "^(FAIL|handoff sdc:)" $(VIEW_CHECK_DIR)/$(1).sdc.log || { echo "FAIL $(1).sdc: the read ended early"; tail -5 $(VIEW_CHECK_DIR)/$(1).sdc.log; status=1; }; };
+endef
+
 view-checks:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@status=0; \
+	$(foreach mode,$(VIEW_SDC_MODES),$(call check_handoff_sdc,$(mode))) \
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call check_timing_model,$(corner))) \
 	python3 scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef $(VIEW_DEF) --technology $(TECH_LEF) \
 	    --supply-layer $(VIEW_SUPPLY_LAYER) || status=1; \

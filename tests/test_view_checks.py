@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -135,8 +136,48 @@ def test_abstract_fails_on_another_outline(tmp_path):
 
 # PIN TABLE
 def test_pin_table_orders_each_edge():
-    code, output = run("pin_table.py", CASES / "block.def", "--source", "block.def")
+    code, output = run("pin_table.py", CASES / "block.def", "--source", "block.def", "--pins", CASES / "block_pins.tsv")
     assert code == 0, output
     assert "The outline is 20.000 um wide and 16.000 um high" in output
     assert "``data_out``  output     east   M4     6.000          1" in output
     assert "``VDD``  inout      2 on M9     1 on M8, 2 on M9" in output
+
+
+def test_pin_table_refuses_a_def_off_the_pin_list(tmp_path):
+    pins = variant(tmp_path, CASES / "block_pins.tsv", "data_out\teast\tM4", "data_out\teast\tM6")
+    code, output = run("pin_table.py", CASES / "block.def", "--pins", pins)
+    assert code == 1
+    assert "pin_table: the DEF does not match the pin list's data_out east M6" in output
+
+
+# DELIVERED SDC READ ALONE
+# The check reads the case's SDC on its two-flop netlist in OpenSTA with the kit's slow cells.
+def read_alone(sdc):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+    libs = [platform / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", platform / "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+    environment = dict(os.environ, HANDOFF_SDC=str(sdc), HANDOFF_LIBS=" ".join(map(str, libs)), MACRO_LIBS="",
+                       HANDOFF_NETLIST=str(CASES / "handoff.v"), TOP="block")
+    result = subprocess.run(["sta", "-no_splash", "-exit", str(ROOT / "flow" / "handoff_sdc_check.tcl")],
+                            capture_output=True, text=True, env=environment)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_delivered_sdc_is_read_alone():
+    code, output = read_alone(CASES / "handoff.sdc")
+    assert code == 0, output
+    assert "read alone, clocks clk, axi_clk, 0 faults" in output
+
+
+def test_delivered_sdc_fails_when_it_sources_the_installation(tmp_path):
+    sdc = variant(tmp_path, CASES / "handoff.sdc", "set core_reference [list -clock clk -reference_pin [get_pins {first/CLK}]]",
+                  "source /opt/signoff/sdc.tcl\nset core_reference [at_mean_arrival clk]")
+    code, output = read_alone(sdc)
+    assert code == 1
+    assert "can't be read alone" in output and "it sources /opt/signoff/sdc.tcl" in output
+
+
+def test_delivered_sdc_fails_on_a_reference_pin_that_is_not_there(tmp_path):
+    sdc = variant(tmp_path, CASES / "handoff.sdc", "{second/CLK}", "{third/CLK}")
+    code, output = read_alone(sdc)
+    assert code == 1
+    assert "handoff.sdc can't be read alone: Error 130: handoff.sdc line 12, pin  not found." in output
