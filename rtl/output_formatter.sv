@@ -1,6 +1,9 @@
 // Status queue, park word reads and the framer's data and status channels.
 module output_formatter
   import pilotfish_pkg::*;
+#(
+  parameter int RUN_BITS = 32           // width of a drop run's count
+)
 (
   input  logic         clk,
   input  logic         rst,
@@ -15,6 +18,8 @@ module output_formatter
   output logic         status_room,
 
   // DECODE CORE
+  input  logic         load_start,
+  input  logic         load_slot,
   input  logic [1:0]   result_valid,
   input  logic [31:0]  result_status0,
   input  logic [31:0]  result_status1,
@@ -38,6 +43,7 @@ module output_formatter
   // COUNTER PULSES
   output logic         count_codeword,
   output logic         count_failed,
+  output logic         count_pressure,
   output logic         count_dropped,
   output logic         count_truncated
 );
@@ -48,17 +54,20 @@ module output_formatter
 
   localparam int DEPTH = 16;
   localparam logic [3:0] BEATS_PER_WORD = 4'd12;
+  localparam logic [RUN_BITS-1:0] RUN_FULL = '1;
 
   typedef struct packed {
-    logic [1:0]  kind;
-    logic [2:0]  profile;
-    logic [3:0]  limit;
-    logic [15:0] count;                 // codewords in a run of drops
+    logic [1:0]          kind;
+    logic [2:0]          profile;
+    logic [3:0]          limit;
+    logic [7:0]          first_sequence; // of the codeword or run
+    logic [RUN_BITS-1:0] count;         // codewords in a run of drops
+    logic                filled;        // decoded status captured
+    logic [23:0]         result;        // status word below the sequence
   } entry_t;
 
   // STATUS QUEUE
-  // Every started codeword has one entry in sequence order, so the status channel counts
-  // sequence numbers itself and a run of drops needs only its length.
+  // Every started codeword has one entry in sequence order, and a run of drops shares one.
   entry_t      queue [DEPTH];
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
@@ -78,11 +87,11 @@ module output_formatter
 
   // A full queue always ends in a run of drops, because a codeword starts normally only
   // with two entries free. A drop that finds it full joins that run even with another
-  // profile or limit, so no status word is ever lost.
+  // profile or limit. Once that run's count is at its top, the drop has no status word.
   assign merge = status_push && status_push_kind == DROPPED && queue_used != 5'd0
-              && last_entry.kind == DROPPED && last_entry.count != 16'hffff
+              && last_entry.kind == DROPPED && last_entry.count != RUN_FULL
               && (same_run || queue_used == 5'(DEPTH));
-  assign append = status_push && !merge;
+  assign append = status_push && !merge && queue_used != 5'(DEPTH);
   assign status_room = 5'(queue_used) + 5'(status_push) <= 5'(DEPTH - 2);
 
   always_ff @(posedge clk) begin
@@ -101,76 +110,138 @@ module output_formatter
     end
   end
 
-  // Entries are clock gated: the fields load on an append, the count also on a merge.
-  logic [15:0] count_next;
+  // RESULT CAPTURE
+  // Slots load decoded codewords in queue order, so each slot knows its codeword's entry.
+  // The status is taken from a slot as soon as its result is parked, one slot a cycle. The
+  // slot's next load comes at least one cycle after its result, which the capture needs.
+  logic [3:0]  load_entry;
+  logic [3:0]  slot_entry [2];
+  logic [1:0]  result_taken;            // slot's status is in its entry
+  logic [1:0]  result_new;
+  logic        capture;
+  logic        capture_slot;
+  logic [3:0]  capture_entry;
+  logic [23:0] capture_result;
+  logic [7:0]  capture_sequence;
 
-  assign count_next = append ? 16'd1 : last_entry.count + 16'd1;
+  assign result_new = result_valid & ~result_taken;
+  assign capture = result_new != 2'b00;
+  assign capture_slot = !result_new[0];
+  assign capture_entry = slot_entry[capture_slot];
+  assign capture_result = capture_slot ? result_status1[23:0] : result_status0[23:0];
+  assign capture_sequence = capture_slot ? result_status1[31:24] : result_status0[31:24];
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      slot_entry[load_slot] <= load_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_taken <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (result_release[s]) begin
+          result_taken[s] <= 1'b0;
+        end
+      end
+      if (capture) begin
+        result_taken[capture_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Entries are clock gated: the fields load on an append, the count also on a merge,
+  // and the decoded status on its capture.
+  logic [RUN_BITS-1:0] count_next;
+
+  assign count_next = append ? RUN_BITS'(1) : last_entry.count + RUN_BITS'(1);
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic        fields_clock;
-    logic        count_clock;
-    logic [1:0]  kind;
-    logic [2:0]  profile;
-    logic [3:0]  limit;
-    logic [15:0] count;
+    logic                fields_clock;
+    logic                count_clock;
+    logic                result_clock;
+    logic [1:0]          kind;
+    logic [2:0]          profile;
+    logic [3:0]          limit;
+    logic [7:0]          first_sequence;
+    logic [RUN_BITS-1:0] count;
+    logic                filled;
+    logic [23:0]         result;
+    logic                append_here;
+    logic                capture_here;
+
+    assign append_here = append && queue_tail == 4'(i);
+    assign capture_here = capture && capture_entry == 4'(i);
 
     clock_gate u_fields_gate (
       .clk         (clk),
-      .enable      (append && queue_tail == 4'(i)),
+      .enable      (append_here),
       .test_enable (scan_en),
       .gated_clk   (fields_clock)
     );
 
     clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((append && queue_tail == 4'(i)) || (merge && queue_last == 4'(i))),
+      .enable      (append_here || (merge && queue_last == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (count_clock)
+    );
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (append_here || capture_here),
+      .test_enable (scan_en),
+      .gated_clk   (result_clock)
     );
 
     always_ff @(posedge fields_clock) begin
       kind <= status_push_kind;
       profile <= status_push_profile;
       limit <= status_push_limit;
+      first_sequence <= status_push_sequence;
     end
 
     always_ff @(posedge count_clock) begin
       count <= count_next;
     end
 
-    assign queue[i] = {kind, profile, limit, count};
+    always_ff @(posedge result_clock) begin
+      filled <= capture_here;
+      result <= capture_result;
+    end
+
+    assign queue[i] = {kind, profile, limit, first_sequence, count, filled, result};
   end
 
   // STATUS CHANNEL
-  logic [7:0]  status_sequence;         // sequence of the next status word
-  logic [15:0] run_sent;                // words sent of the head run
-  logic [1:0]  status_sent;             // slot's status word is out
-  logic        status_match0;
-  logic        status_match1;
+  logic [RUN_BITS-1:0] run_sent;        // words sent of the head run
   logic        status_free;
   logic        status_ready;
   logic        status_load;
   logic        run_end;
+  logic [7:0]  word_sequence;
   logic [31:0] word;
 
-  assign status_match0 = result_valid[0] && result_status0[31:24] == status_sequence && !status_sent[0];
-  assign status_match1 = result_valid[1] && result_status1[31:24] == status_sequence && !status_sent[1];
   assign status_free = !out_status_valid || out_status_ready;
-  assign status_ready = queue_used != 5'd0 && (head_entry.kind != DECODED || status_match0 || status_match1);
+  assign status_ready = queue_used != 5'd0 && (head_entry.kind != DECODED || head_entry.filled);
   assign status_load = status_free && status_ready;
 
   // A run that takes one more drop while its last word goes out is not finished yet.
   assign run_end = head_entry.kind != DROPPED
-                || (run_sent + 16'd1 == head_entry.count && !(merge && queue_used == 5'd1));
+                || (run_sent + RUN_BITS'(1) == head_entry.count && !(merge && queue_used == 5'd1));
   assign queue_pop = status_load && run_end;
 
   // status word fields: sequence, limit, truncated, dropped, pressure, pass, reserved,
   // profile, iterations, row groups
+  assign word_sequence = head_entry.first_sequence + run_sent[7:0];
+
   always_comb begin
     if (head_entry.kind == DECODED) begin
-      word = status_match0 ? result_status0 : result_status1;
+      word = {word_sequence, head_entry.result};
     end else begin
-      word = {status_sequence, head_entry.limit, head_entry.kind == TRUNCATED, head_entry.kind == DROPPED,
+      word = {word_sequence, head_entry.limit, head_entry.kind == TRUNCATED, head_entry.kind == DROPPED,
               3'b000, head_entry.profile, 12'd0};
     end
   end
@@ -178,13 +249,11 @@ module output_formatter
   always_ff @(posedge clk) begin
     if (rst) begin
       out_status_valid <= 1'b0;
-      status_sequence <= 8'd0;
-      run_sent <= 16'd0;
+      run_sent <= '0;
     end else begin
       if (status_load) begin
         out_status_valid <= 1'b1;
-        status_sequence <= status_sequence + 8'd1;
-        run_sent <= run_end ? 16'd0 : run_sent + 16'd1;
+        run_sent <= run_end ? '0 : run_sent + RUN_BITS'(1);
       end else if (out_status_ready) begin
         out_status_valid <= 1'b0;
       end
@@ -198,10 +267,13 @@ module output_formatter
   end
 
   // DATA QUEUE
-  // Sequence numbers of decoded codewords, in order, for the data channel.
+  // Decoded codewords in order: sequence number for the data channel, and status entry for
+  // the slot that loads the codeword.
   logic [7:0]  data_queue [DEPTH];
+  logic [3:0]  entry_queue [DEPTH];
   logic [3:0]  data_read;
   logic [3:0]  data_write;
+  logic [3:0]  load_read;
   logic [4:0]  data_used;
   logic        data_push;
   logic        data_pop;
@@ -209,15 +281,20 @@ module output_formatter
 
   assign data_push = status_push && status_push_kind == DECODED;
   assign data_sequence = data_queue[data_read];
+  assign load_entry = entry_queue[load_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_read <= 4'd0;
       data_write <= 4'd0;
+      load_read <= 4'd0;
       data_used <= 5'd0;
     end else begin
       if (data_push) begin
         data_write <= data_write + 4'd1;
+      end
+      if (load_start) begin
+        load_read <= load_read + 4'd1;
       end
       if (data_pop) begin
         data_read <= data_read + 4'd1;
@@ -229,6 +306,7 @@ module output_formatter
   for (genvar i = 0; i < DEPTH; i++) begin : gen_data_entry
     logic       data_clock;
     logic [7:0] data_sequence_entry;
+    logic [3:0] status_entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -239,9 +317,11 @@ module output_formatter
 
     always_ff @(posedge data_clock) begin
       data_sequence_entry <= status_push_sequence;
+      status_entry <= queue_tail;
     end
 
     assign data_queue[i] = data_sequence_entry;
+    assign entry_queue[i] = status_entry;
   end
 
   // DATA CHANNEL
@@ -383,21 +463,14 @@ module output_formatter
   assign park_rd_slot = data_slot;
 
   // RELEASE
-  // A slot's park area is given back once its status word is taken from it and its last
-  // park word has been read.
+  // A slot's park area is given back once its last park word has been read and its status
+  // is in the queue.
   always_ff @(posedge clk) begin
     if (rst) begin
-      status_sent <= 2'b00;
       result_release <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        result_release[s] <= status_sent[s] && data_sent[s] && !result_release[s];
-        if (result_release[s]) begin
-          status_sent[s] <= 1'b0;
-        end
-      end
-      if (status_load && head_entry.kind == DECODED) begin
-        status_sent[!status_match0] <= 1'b1;
+        result_release[s] <= result_taken[s] && data_sent[s] && !result_release[s];
       end
     end
   end
@@ -411,11 +484,13 @@ module output_formatter
     if (rst) begin
       count_codeword <= 1'b0;
       count_failed <= 1'b0;
+      count_pressure <= 1'b0;
       count_dropped <= 1'b0;
       count_truncated <= 1'b0;
     end else begin
       count_codeword <= status_taken && !out_status[18] && !out_status[19];
       count_failed <= status_taken && !out_status[18] && !out_status[19] && !out_status[16];
+      count_pressure <= status_taken && out_status[17];
       count_dropped <= status_taken && out_status[18];
       count_truncated <= status_taken && out_status[19];
     end
@@ -424,10 +499,16 @@ module output_formatter
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(append && queue_used == 5'(DEPTH)))
+      assert (!(status_push && status_push_kind != DROPPED && queue_used == 5'(DEPTH)))
         else $error("status queue overflow");
       assert (!(data_push && data_used == 5'(DEPTH)))
         else $error("data queue overflow");
+      assert (!(load_start && load_read == data_write && data_used != 5'(DEPTH)))
+        else $error("load of a codeword without a status entry");
+      assert (!(load_start && result_new[load_slot] && capture_slot != load_slot))
+        else $error("slot loaded before its status was captured");
+      assert (!(capture && capture_sequence != queue[capture_entry].first_sequence))
+        else $error("status captured into the entry of another codeword");
       assert (!(data_state == WAIT && park_rd_grant))
         else $error("park read granted twice");
     end

@@ -326,6 +326,8 @@ module pilotfish_ldpc
     .status_push_limit    (status_push_limit),
     .status_push_sequence (status_push_sequence),
     .status_room          (status_room),
+    .load_start           (load_start),
+    .load_slot            (load_slot),
     .result_valid         (result_valid),
     .result_status0       (result_status0),
     .result_status1       (result_status1),
@@ -345,6 +347,7 @@ module pilotfish_ldpc
     .out_status           (out_status),
     .count_codeword       (count_codeword),
     .count_failed         (count_failed),
+    .count_pressure       (),
     .count_dropped        (count_dropped),
     .count_truncated      (count_truncated)
   );

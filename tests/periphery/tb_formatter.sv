@@ -11,6 +11,8 @@ module tb_formatter;
   logic [3:0]   status_push_limit = '0;
   logic [7:0]   status_push_sequence = '0;
   logic         status_room;
+  logic         load_start = 1'b0;
+  logic         load_slot = 1'b0;
   logic [1:0]   result_valid = 2'b00;
   logic [31:0]  result_status [2];
   logic         park_rd_req;
@@ -29,6 +31,7 @@ module tb_formatter;
   logic [31:0]  out_status;
   logic         count_codeword;
   logic         count_failed;
+  logic         count_pressure;
   logic         count_dropped;
   logic         count_truncated;
 
@@ -44,6 +47,8 @@ module tb_formatter;
     .status_push_limit    (status_push_limit),
     .status_push_sequence (status_push_sequence),
     .status_room          (status_room),
+    .load_start           (load_start),
+    .load_slot            (load_slot),
     .result_valid         (result_valid),
     .result_status0       (result_status[0]),
     .result_status1       (result_status[1]),
@@ -63,6 +68,7 @@ module tb_formatter;
     .out_status           (out_status),
     .count_codeword       (count_codeword),
     .count_failed         (count_failed),
+    .count_pressure       (count_pressure),
     .count_dropped        (count_dropped),
     .count_truncated      (count_truncated)
   );
@@ -94,14 +100,16 @@ module tb_formatter;
   int          beats_seen = 0;
   int          expect_codeword = 0;
   int          expect_failed = 0;
+  int          expect_pressure = 0;
   int          expect_dropped = 0;
   int          expect_truncated = 0;
   int          seen_codeword = 0;
   int          seen_failed = 0;
+  int          seen_pressure = 0;
   int          seen_dropped = 0;
   int          seen_truncated = 0;
   int          beat_index = 0;
-  logic        status_presented [int];
+  logic        data_complete [int];      // all beats of the codeword taken
 
   function automatic logic [31:0] plain_word(input int sequence_number, input int kind, input int profile,
                                              input int limit);
@@ -136,11 +144,9 @@ module tb_formatter;
     if (!rst) begin
       if (count_codeword) seen_codeword++;
       if (count_failed) seen_failed++;
+      if (count_pressure) seen_pressure++;
       if (count_dropped) seen_dropped++;
       if (count_truncated) seen_truncated++;
-      if (out_status_valid) begin
-        status_presented[int'(out_status[31:24])] = 1'b1;
-      end
       if (out_status_valid && out_status_ready) begin
         int expected_sequence;
         expected_sequence = words_seen;
@@ -157,6 +163,7 @@ module tb_formatter;
             expect_codeword++;
             if (!w[16]) expect_failed++;
           end
+          if (w[17]) expect_pressure++;
           if (w[18]) expect_dropped++;
           if (w[19]) expect_truncated++;
         end
@@ -190,6 +197,7 @@ module tb_formatter;
         beat_index++;
         if (beat_index == beats) begin
           beat_index = 0;
+          data_complete[sequence_number] = 1'b1;
           void'(decoded_order.pop_front());
         end
       end
@@ -197,18 +205,26 @@ module tb_formatter;
   end
 
   // FAKE DECODE CORE
-  // Decoded codewords take a slot in sequence order and finish after a random time, so the
-  // two slots finish in either order.
+  // Decoded codewords are loaded in sequence order into whichever slot is free, slot 0 first,
+  // and finish after a random time, so the slots finish in either order. As in the scheduler,
+  // a slot parks into its own park area, which holds one result until it is released; a slot
+  // that finishes while its park area is held waits, and a slot that has parked can load again.
   int          waiting [$];               // decoded codewords not yet in a slot
   int          slot_sequence [2];
   logic        slot_held [2];
   int          slot_timer [2];
+  int          park_sequence [2];
   int          words_read [2];
   int          grant_timer = 0;
   logic [1:0]  grant_pipe = 2'b00;
   logic        grant_slot [2];
   int          grant_index [2];
   int          max_delay = 40;
+  int          load_gap = 0;
+  int          slow_slot = -1;            // decodes four times longer
+  int          last_loaded_slot = -1;
+  int          same_slot_twice = 0;       // consecutive decoded codewords in one slot
+  int          longest_lead = 0;
 
   initial begin
     slot_held[0] = 1'b0;
@@ -221,7 +237,7 @@ module tb_formatter;
       park_rd_valid = grant_pipe[1];
       if (grant_pipe[1]) begin
         for (int i = 0; i < 768; i++) begin
-          park_rd_data[i] = info_bit(slot_sequence[grant_slot[1]], 768 * grant_index[1] + i);
+          park_rd_data[i] = info_bit(park_sequence[grant_slot[1]], 768 * grant_index[1] + i);
         end
         words_read[grant_slot[1]]++;
       end
@@ -233,7 +249,7 @@ module tb_formatter;
         park_rd_grant = 1'b1;
         grant_slot[0] = park_rd_slot;
         grant_index[0] = int'(park_rd_index);
-        if (!slot_held[park_rd_slot] || !result_valid[park_rd_slot]) begin
+        if (!result_valid[park_rd_slot]) begin
           fail("park read of a slot without a result");
         end
         grant_timer = $urandom_range(0, 3);
@@ -242,57 +258,223 @@ module tb_formatter;
       end
       grant_pipe[0] = park_rd_grant;
 
+      // release of a park area
       for (int s = 0; s < 2; s++) begin
         if (result_release[s]) begin
           int words;
-          words = int'(profile_park_words(3'(profile_by_sequence[slot_sequence[s]])));
+          words = int'(profile_park_words(3'(profile_by_sequence[park_sequence[s]])));
           if (!result_valid[s]) begin
             fail($sformatf("release of slot %0d without a result", s));
           end
           if (words_read[s] != words) begin
             fail($sformatf("slot %0d released after %0d of %0d park words", s, words_read[s], words));
           end
-          if (!status_presented.exists(slot_sequence[s])) begin
-            fail($sformatf("slot %0d released before its status word", s));
-          end
           result_valid[s] = 1'b0;
-          slot_held[s] = 1'b0;
-        end else if (!slot_held[s] && waiting.size() != 0) begin
-          slot_held[s] = 1'b1;
-          slot_sequence[s] = waiting.pop_front();
-          slot_timer[s] = $urandom_range(1, max_delay);
-          words_read[s] = 0;
-        end else if (slot_held[s] && !result_valid[s]) begin
+        end
+      end
+
+      // load, one at a time, never into a slot that parks in the same cycle
+      load_start = 1'b0;
+      if (load_gap != 0) begin
+        load_gap--;
+      end else if ((!slot_held[0] || !slot_held[1]) && waiting.size() != 0) begin
+        int s;
+        s = slot_held[0] ? 1 : 0;
+        load_start = 1'b1;
+        load_slot = 1'(s);
+        slot_held[s] = 1'b1;
+        slot_sequence[s] = waiting.pop_front();
+        slot_timer[s] = $urandom_range(1, max_delay) * (s == slow_slot ? 4 : 1);
+        load_gap = $urandom_range(2, 6);
+        if (s == last_loaded_slot) begin
+          same_slot_twice++;
+        end
+        last_loaded_slot = s;
+      end
+
+      // decode and park
+      for (int s = 0; s < 2; s++) begin
+        if (slot_held[s] && slot_timer[s] != 0) begin
           slot_timer[s]--;
-          if (slot_timer[s] == 0) begin
-            logic [31:0] w;
-            int sequence_number;
-            sequence_number = slot_sequence[s];
-            w = {$urandom} & 32'h0003_0fff;      // pass, pressure, iterations, row groups
-            w[31:24] = 8'(sequence_number);
-            w[23:20] = 4'($urandom_range(1, 10));
-            w[14:12] = 3'(profile_by_sequence[sequence_number]);
-            status_by_sequence[sequence_number] = w;
-            result_status[s] = w;
-            result_valid[s] = 1'b1;
-          end
+        end else if (slot_held[s] && !result_valid[s]) begin
+          logic [31:0] w;
+          int sequence_number;
+          sequence_number = slot_sequence[s];
+          w = {$urandom} & 32'h0003_0fff;      // pass, pressure, iterations, row groups
+          w[31:24] = 8'(sequence_number);
+          w[23:20] = 4'($urandom_range(1, 10));
+          w[14:12] = 3'(profile_by_sequence[sequence_number]);
+          status_by_sequence[sequence_number] = w;
+          result_status[s] = w;
+          result_valid[s] = 1'b1;
+          park_sequence[s] = sequence_number;
+          words_read[s] = 0;
+          slot_held[s] = 1'b0;
         end
       end
     end
   end
 
-  // STIMULUS
-  int ready_percent = 70;
-  int status_ready_percent = 60;
+  // SATURATED RUN
+  // A narrow count shows the limit of a run. Once the queue is full and its last run is at
+  // its top, a drop gets no status word, and later words keep their own sequence numbers.
+  localparam int NARROW_BITS = 3;
+  localparam int NARROW_HELD = 1 + 16 * (2 ** NARROW_BITS - 1);   // port word and full queue
+
+  logic        narrow_push = 1'b0;
+  logic [7:0]  narrow_push_sequence = '0;
+  logic        narrow_room;
+  logic [1:0]  narrow_release;
+  logic        narrow_read_req;
+  logic        narrow_read_slot;
+  logic [4:0]  narrow_read_index;
+  logic        narrow_valid;
+  logic [63:0] narrow_data;
+  logic        narrow_last;
+  logic        narrow_status_valid;
+  logic        narrow_status_ready = 1'b0;
+  logic [31:0] narrow_status;
+  logic [4:0]  narrow_counts;
+  int          narrow_pushed = 0;
+  int          narrow_words = 0;
+  int          narrow_expected [$];
+
+  output_formatter #(.RUN_BITS(NARROW_BITS)) narrow (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (1'b0),
+    .status_push          (narrow_push),
+    .status_push_kind     (2'(DROPPED)),
+    .status_push_profile  (3'd2),
+    .status_push_limit    (4'd6),
+    .status_push_sequence (narrow_push_sequence),
+    .status_room          (narrow_room),
+    .load_start           (1'b0),
+    .load_slot            (1'b0),
+    .result_valid         (2'b00),
+    .result_status0       (32'd0),
+    .result_status1       (32'd0),
+    .park_rd_req          (narrow_read_req),
+    .park_rd_slot         (narrow_read_slot),
+    .park_rd_index        (narrow_read_index),
+    .park_rd_grant        (1'b0),
+    .park_rd_valid        (1'b0),
+    .park_rd_data         (768'd0),
+    .result_release       (narrow_release),
+    .out_valid            (narrow_valid),
+    .out_ready            (1'b0),
+    .out_data             (narrow_data),
+    .out_last             (narrow_last),
+    .out_status_valid     (narrow_status_valid),
+    .out_status_ready     (narrow_status_ready),
+    .out_status           (narrow_status),
+    .count_codeword       (narrow_counts[0]),
+    .count_failed         (narrow_counts[1]),
+    .count_pressure       (narrow_counts[2]),
+    .count_dropped        (narrow_counts[3]),
+    .count_truncated      (narrow_counts[4])
+  );
+
+  task automatic narrow_drop();
+    @(negedge clk);
+    narrow_push = 1'b1;
+    narrow_push_sequence = 8'(narrow_pushed);
+    narrow_pushed++;
+    @(negedge clk);
+    narrow_push = 1'b0;
+  endtask
 
   always @(negedge clk) begin
-    out_ready = $urandom_range(1, 100) <= ready_percent;
-    out_status_ready = $urandom_range(1, 100) <= status_ready_percent;
+    if (!rst && narrow_status_valid && narrow_status_ready) begin
+      if (narrow_expected.size() == 0) begin
+        fail($sformatf("narrow queue: status word %h for a codeword that has none", narrow_status));
+      end else if (narrow_status != plain_word(narrow_expected[0], DROPPED, 2, 6)) begin
+        fail($sformatf("narrow queue: status word %h, expected %h", narrow_status,
+                       plain_word(narrow_expected[0], DROPPED, 2, 6)));
+        void'(narrow_expected.pop_front());
+      end else begin
+        void'(narrow_expected.pop_front());
+      end
+      narrow_words++;
+    end
+    if (!rst && narrow_valid) begin
+      fail("narrow queue: data beat without a decoded codeword");
+    end
   end
 
+  // The first drop goes to the port at once. The queue then holds 16 full runs, and the
+  // five drops after that have no status word.
+  task automatic narrow_test();
+    for (int n = 0; n < NARROW_HELD + 5; n++) begin
+      if (n < NARROW_HELD) begin
+        narrow_expected.push_back(n);
+      end
+      narrow_drop();
+    end
+    if (narrow_room) begin
+      fail("narrow queue: room in a full queue");
+    end
+    narrow_status_ready = 1'b1;
+    repeat (2 * NARROW_HELD + 20) @(negedge clk);
+    for (int n = 0; n < 10; n++) begin
+      narrow_expected.push_back(narrow_pushed);
+      narrow_drop();
+    end
+    repeat (20) @(negedge clk);
+    if (narrow_expected.size() != 0) begin
+      fail($sformatf("narrow queue: %0d status words missing after %0d", narrow_expected.size(), narrow_words));
+    end
+  endtask
+
+  // STIMULUS
+  // The framer takes the two channels at random, or in one of the orders that the interface
+  // allows at its bounds: a status word only once the data of a codeword DATA_LEAD later is
+  // in, or a codeword's data only once its own status word is in.
+  localparam int FREE_ORDER = 0;
+  localparam int STATUS_AFTER_DATA = 1;
+  localparam int DATA_AFTER_STATUS = 2;
+  localparam int DATA_LEAD = 13;
+
+  int ready_percent = 70;
+  int status_ready_percent = 60;
+  int framer_order = FREE_ORDER;
+  int order_end = 0;                      // first sequence number after the ordered codewords
+
+  always @(negedge clk) begin
+    case (framer_order)
+      STATUS_AFTER_DATA: begin
+        out_ready = 1'b1;
+        out_status_ready = words_seen + DATA_LEAD >= order_end || data_complete.exists(words_seen + DATA_LEAD);
+      end
+      DATA_AFTER_STATUS: begin
+        out_status_ready = 1'b1;
+        out_ready = decoded_order.size() != 0 && words_seen > decoded_order[0];
+      end
+      default: begin
+        out_ready = $urandom_range(1, 100) <= ready_percent;
+        out_status_ready = $urandom_range(1, 100) <= status_ready_percent;
+      end
+    endcase
+  end
+
+  // the status entry is pushed before the codeword can be loaded
   task automatic decoded(input int profile);
-    waiting.push_back(pushed);
+    int sequence_number;
+    sequence_number = pushed;
     push(DECODED, profile, 0);
+    waiting.push_back(sequence_number);
+  endtask
+
+  // A codeword starts normally only while the status queue has room, as in the assembler.
+  task automatic start(input int kind, input int profile);
+    @(negedge clk);
+    if (status_room && kind == DECODED) begin
+      decoded(profile);
+    end else if (status_room) begin
+      push(kind, profile, 2);
+    end else begin
+      push(DROPPED, 7, 0);
+    end
   endtask
 
   task automatic wait_idle(input int limit);
@@ -384,12 +566,85 @@ module tb_formatter;
     ready_percent = 70;
     wait_idle(20000);
 
+    // DATA AHEAD OF STATUS: every status word waits for the data of the codeword DATA_LEAD
+    // later, which must still start normally.
+    framer_order = STATUS_AFTER_DATA;
+    max_delay = 8;
+    order_end = pushed + 60;
+    while (pushed < order_end) begin
+      int lead;
+      lead = pushed - words_seen;
+      @(negedge clk);
+      if (!status_room) begin
+        if (lead <= DATA_LEAD) begin
+          fail($sformatf("codeword %0d dropped while status word %0d waits", pushed, words_seen));
+        end
+        data_complete[pushed] = 1'b1;
+        push(DROPPED, 7, 0);
+      end else begin
+        decoded($urandom_range(0, 7));
+        repeat ($urandom_range(0, 20)) @(negedge clk);
+      end
+      if (lead > longest_lead) begin
+        longest_lead = lead;
+      end
+    end
+    wait_idle(100000);
+    if (longest_lead < DATA_LEAD) begin
+      fail($sformatf("data ran only %0d codewords ahead of status", longest_lead));
+    end
+    framer_order = FREE_ORDER;
+
+    // STATUS AHEAD OF DATA: a codeword's data waits for its own status word. Slots finish in
+    // random order, so a slot often decodes two codewords in a row.
+    framer_order = DATA_AFTER_STATUS;
+    max_delay = 60;
+    same_slot_twice = 0;
+    for (int n = 0; n < 60; n++) begin
+      slow_slot = n < 30 ? 1 : -1;
+      case ($urandom_range(0, 9))
+        0: push(DROPPED, 7, 0);
+        1: start(TRUNCATED, 5);
+        default: start(DECODED, $urandom_range(0, 7));
+      endcase
+      repeat ($urandom_range(0, 30)) @(negedge clk);
+    end
+    wait_idle(100000);
+    slow_slot = -1;
+    if (same_slot_twice == 0) begin
+      fail("no slot decoded two codewords in a row");
+    end
+    framer_order = FREE_ORDER;
+    max_delay = 40;
+
+    // LONG DROP RUN: with the status channel held and two entries no longer free, more
+    // codewords are dropped than a 16-bit count holds. All of them get their status word.
+    status_ready_percent = 0;
+    forever begin
+      @(negedge clk);
+      if (!status_room) begin
+        break;
+      end
+      push(TRUNCATED, 5, 9);
+    end
+    for (int n = 0; n < 65600; n++) begin
+      push(DROPPED, 5, 9);
+    end
+    status_ready_percent = 60;
+    wait_idle(200000);
+
+    // SATURATED RUN
+    narrow_test();
+
     repeat (4) @(negedge clk);
-    if (seen_codeword != expect_codeword || seen_failed != expect_failed || seen_dropped != expect_dropped
-        || seen_truncated != expect_truncated) begin
-      fail($sformatf("counter pulses %0d %0d %0d %0d, expected %0d %0d %0d %0d", seen_codeword, seen_failed,
-                     seen_dropped, seen_truncated, expect_codeword, expect_failed, expect_dropped,
-                     expect_truncated));
+    if (seen_codeword != expect_codeword || seen_failed != expect_failed || seen_pressure != expect_pressure
+        || seen_dropped != expect_dropped || seen_truncated != expect_truncated) begin
+      fail($sformatf("counter pulses %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d", seen_codeword, seen_failed,
+                     seen_pressure, seen_dropped, seen_truncated, expect_codeword, expect_failed, expect_pressure,
+                     expect_dropped, expect_truncated));
+    end
+    if (expect_pressure == 0) begin
+      fail("no status word with the pressure flag was taken");
     end
     if (errors == 0) begin
       $display("formatter: %0d status words and %0d data beats checked", words_seen, beats_seen);
@@ -401,7 +656,7 @@ module tb_formatter;
   end
 
   initial begin
-    #400000;
+    #2000000;
     $display("FAIL: watchdog");
     $finish;
   end
