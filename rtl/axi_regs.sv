@@ -38,7 +38,7 @@ module axi_regs (
   input  logic [8:0]  ib_fill,
   input  logic        count_codeword,
   input  logic        count_failed,
-  input  logic        pressure_stop_pulse,
+  input  logic        count_pressure,
   input  logic        count_dropped,
   input  logic        no_delimiter,
   input  logic        count_truncated
@@ -93,7 +93,7 @@ module axi_regs (
     end else begin
       codewords <= codewords + 32'(count_codeword);
       failed <= failed + 32'(count_failed);
-      pressure <= pressure + 32'(pressure_stop_pulse);
+      pressure <= pressure + 32'(count_pressure);
       dropped <= dropped + 32'(count_dropped);
       no_delimiters <= no_delimiters + 32'(no_delimiter);
       truncated <= truncated + 32'(count_truncated);

@@ -89,9 +89,9 @@ module pilotfish_ldpc
   logic        no_delimiter;
   logic        count_codeword;
   logic        count_failed;
+  logic        count_pressure;
   logic        count_dropped;
   logic        count_truncated;
-  logic        pressure_stop_pulse;
 
   // PAYLOAD
   logic        pay_valid;
@@ -186,7 +186,7 @@ module pilotfish_ldpc
     .ib_fill             (ib_fill),
     .count_codeword      (count_codeword),
     .count_failed        (count_failed),
-    .pressure_stop_pulse (pressure_stop_pulse),
+    .count_pressure      (count_pressure),
     .count_dropped       (count_dropped),
     .no_delimiter        (no_delimiter),
     .count_truncated     (count_truncated)
@@ -347,7 +347,7 @@ module pilotfish_ldpc
     .out_status           (out_status),
     .count_codeword       (count_codeword),
     .count_failed         (count_failed),
-    .count_pressure       (),
+    .count_pressure       (count_pressure),
     .count_dropped        (count_dropped),
     .count_truncated      (count_truncated)
   );

@@ -37,7 +37,7 @@ module tb_axi_regs;
   logic [8:0]  ib_fill = '0;
   logic        count_codeword = 1'b0;
   logic        count_failed = 1'b0;
-  logic        pressure_stop_pulse = 1'b0;
+  logic        count_pressure = 1'b0;
   logic        count_dropped = 1'b0;
   logic        no_delimiter = 1'b0;
   logic        count_truncated = 1'b0;
@@ -107,7 +107,7 @@ module tb_axi_regs;
     .ib_fill             (ib_fill),
     .count_codeword      (count_codeword),
     .count_failed        (count_failed),
-    .pressure_stop_pulse (pressure_stop_pulse),
+    .count_pressure      (count_pressure),
     .count_dropped       (count_dropped),
     .no_delimiter        (no_delimiter),
     .count_truncated     (count_truncated)
@@ -393,7 +393,7 @@ module tb_axi_regs;
     fork
       pulse(count_codeword, 5);
       pulse(count_failed, 3);
-      pulse(pressure_stop_pulse, 2);
+      pulse(count_pressure, 2);
       pulse(count_dropped, 4);
       pulse(no_delimiter, 6);
       pulse(count_truncated, 1);
