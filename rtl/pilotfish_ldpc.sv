@@ -89,9 +89,9 @@ module pilotfish_ldpc
   logic        no_delimiter;
   logic        count_codeword;
   logic        count_failed;
+  logic        count_pressure;
   logic        count_dropped;
   logic        count_truncated;
-  logic        pressure_stop_pulse;
 
   // PAYLOAD
   logic        pay_valid;
@@ -186,7 +186,7 @@ module pilotfish_ldpc
     .ib_fill             (ib_fill),
     .count_codeword      (count_codeword),
     .count_failed        (count_failed),
-    .pressure_stop_pulse (pressure_stop_pulse),
+    .count_pressure      (count_pressure),
     .count_dropped       (count_dropped),
     .no_delimiter        (no_delimiter),
     .count_truncated     (count_truncated)
@@ -325,6 +325,8 @@ module pilotfish_ldpc
     .status_push_limit    (status_push_limit),
     .status_push_sequence (status_push_sequence),
     .status_room          (status_room),
+    .load_start           (load_start),
+    .load_slot            (load_slot),
     .result_valid         (result_valid),
     .result_status0       (result_status0),
     .result_status1       (result_status1),
@@ -344,6 +346,7 @@ module pilotfish_ldpc
     .out_status           (out_status),
     .count_codeword       (count_codeword),
     .count_failed         (count_failed),
+    .count_pressure       (count_pressure),
     .count_dropped        (count_dropped),
     .count_truncated      (count_truncated)
   );
