@@ -28,6 +28,9 @@ module layer_scheduler
   output logic [1:0]      result_valid,
   output logic [31:0]     result_status0,
   output logic [31:0]     result_status1,
+  output logic [1:0]      decided,              // slot's status word is final
+  output logic [31:0]     decided_status0,
+  output logic [31:0]     decided_status1,
   input  logic            park_rd_req,
   input  logic            park_rd_slot,
   input  logic [4:0]      park_rd_index,
@@ -161,6 +164,7 @@ module layer_scheduler
   logic       park_issue_done [2];
   logic       result_pending [2];
   logic [31:0] result_status [2];
+  logic [31:0] decided_status [2];
   logic [WORDS-1:0] pending [2];               // scoreboard of APP writes to come
   logic [6:0] rotation [2][WORDS];             // ts of every APP word
   logic       armed;
@@ -907,6 +911,7 @@ module layer_scheduler
     assign passed = early[s] || (limit_hit[s] && pass_sum[s]);
     assign pressured = pressure_stop[s] && !early[s] && !limit_hit[s];
     assign status_word = {codeword_sequence[s], limit[s], 1'b0, 1'b0, pressured, passed, 1'b0, profile[s], iterations[s], row_groups[s]};
+    assign decided_status[s] = status_word;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1193,6 +1198,16 @@ module layer_scheduler
 
   assign result_status0 = result_status[0];
   assign result_status1 = result_status[1];
+
+  // DECIDED STATUS
+  // No field of the status word changes after DRAIN or the parity pass, so the word is
+  // published while the slot waits for its park area and while it parks.
+  for (genvar s = 0; s < 2; s++) begin : gen_decided
+    assign decided[s] = state[s] == PARK_WAIT || state[s] == PARK;
+  end
+
+  assign decided_status0 = decided_status[0];
+  assign decided_status1 = decided_status[1];
 
   // EDGE ORDER
   // Kept edges are [0, kept) and [parity_first, count) in increasing index.

@@ -23,6 +23,9 @@ module output_formatter
   input  logic [1:0]   result_valid,
   input  logic [31:0]  result_status0,
   input  logic [31:0]  result_status1,
+  input  logic [1:0]   decided,
+  input  logic [31:0]  decided_status0,
+  input  logic [31:0]  decided_status1,
   output logic         park_rd_req,
   output logic         park_rd_slot,
   output logic [4:0]   park_rd_index,
@@ -110,13 +113,14 @@ module output_formatter
     end
   end
 
-  // RESULT CAPTURE
+  // STATUS CAPTURE
   // Slots load decoded codewords in queue order, so each slot knows its codeword's entry.
-  // The status is taken from a slot as soon as its result is parked, one slot a cycle. The
-  // slot's next load comes at least one cycle after its result, which the capture needs.
+  // The status is taken from a slot as soon as its decode is decided, one slot a cycle,
+  // and never waits for the slot's park area. A slot stays decided until it has parked,
+  // far longer than the one cycle that a capture can wait.
   logic [3:0]  load_entry;
   logic [3:0]  slot_entry [2];
-  logic [1:0]  result_taken;            // slot's status is in its entry
+  logic [1:0]  result_taken;            // slot's decided status is in its entry
   logic [1:0]  result_new;
   logic        capture;
   logic        capture_slot;
@@ -124,12 +128,12 @@ module output_formatter
   logic [23:0] capture_result;
   logic [7:0]  capture_sequence;
 
-  assign result_new = result_valid & ~result_taken;
+  assign result_new = decided & ~result_taken;
   assign capture = result_new != 2'b00;
   assign capture_slot = !result_new[0];
   assign capture_entry = slot_entry[capture_slot];
-  assign capture_result = capture_slot ? result_status1[23:0] : result_status0[23:0];
-  assign capture_sequence = capture_slot ? result_status1[31:24] : result_status0[31:24];
+  assign capture_result = capture_slot ? decided_status1[23:0] : decided_status0[23:0];
+  assign capture_sequence = capture_slot ? decided_status1[31:24] : decided_status0[31:24];
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -142,7 +146,7 @@ module output_formatter
       result_taken <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (result_release[s]) begin
+        if (!decided[s]) begin
           result_taken[s] <= 1'b0;
         end
       end
@@ -463,14 +467,14 @@ module output_formatter
   assign park_rd_slot = data_slot;
 
   // RELEASE
-  // A slot's park area is given back once its last park word has been read and its status
-  // is in the queue.
+  // A parked result's status was captured when its slot was decided, so a park area is
+  // given back once its last park word has been read.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_release <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        result_release[s] <= result_taken[s] && data_sent[s] && !result_release[s];
+        result_release[s] <= data_sent[s] && !result_release[s];
       end
     end
   end
@@ -505,8 +509,8 @@ module output_formatter
         else $error("data queue overflow");
       assert (!(load_start && load_read == data_write && data_used != 5'(DEPTH)))
         else $error("load of a codeword without a status entry");
-      assert (!(load_start && result_new[load_slot] && capture_slot != load_slot))
-        else $error("slot loaded before its status was captured");
+      assert (!(load_start && decided[load_slot]))
+        else $error("slot loaded while decided");
       assert (!(capture && capture_sequence != queue[capture_entry].first_sequence))
         else $error("status captured into the entry of another codeword");
       assert (!(data_state == WAIT && park_rd_grant))

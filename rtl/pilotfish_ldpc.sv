@@ -143,6 +143,9 @@ module pilotfish_ldpc
   logic [1:0]          result_valid;
   logic [31:0]         result_status0;
   logic [31:0]         result_status1;
+  logic [1:0]          decided;
+  logic [31:0]         decided_status0;
+  logic [31:0]         decided_status1;
   logic                park_rd_req;
   logic                park_rd_slot;
   logic [4:0]          park_rd_index;
@@ -304,6 +307,9 @@ module pilotfish_ldpc
     .result_valid        (result_valid),
     .result_status0      (result_status0),
     .result_status1      (result_status1),
+    .decided             (decided),
+    .decided_status0     (decided_status0),
+    .decided_status1     (decided_status1),
     .park_rd_req         (park_rd_req),
     .park_rd_slot        (park_rd_slot),
     .park_rd_index       (park_rd_index),
@@ -331,6 +337,9 @@ module pilotfish_ldpc
     .result_valid         (result_valid),
     .result_status0       (result_status0),
     .result_status1       (result_status1),
+    .decided              (decided),
+    .decided_status0      (decided_status0),
+    .decided_status1      (decided_status1),
     .park_rd_req          (park_rd_req),
     .park_rd_slot         (park_rd_slot),
     .park_rd_index        (park_rd_index),

@@ -15,6 +15,8 @@ module tb_formatter;
   logic         load_slot = 1'b0;
   logic [1:0]   result_valid = 2'b00;
   logic [31:0]  result_status [2];
+  logic [1:0]   decided = 2'b00;
+  logic [31:0]  decided_status [2];
   logic         park_rd_req;
   logic         park_rd_slot;
   logic [4:0]   park_rd_index;
@@ -52,6 +54,9 @@ module tb_formatter;
     .result_valid         (result_valid),
     .result_status0       (result_status[0]),
     .result_status1       (result_status[1]),
+    .decided              (decided),
+    .decided_status0      (decided_status[0]),
+    .decided_status1      (decided_status[1]),
     .park_rd_req          (park_rd_req),
     .park_rd_slot         (park_rd_slot),
     .park_rd_index        (park_rd_index),
@@ -206,13 +211,17 @@ module tb_formatter;
 
   // FAKE DECODE CORE
   // Decoded codewords are loaded in sequence order into whichever slot is free, slot 0 first,
-  // and finish after a random time, so the slots finish in either order. As in the scheduler,
-  // a slot parks into its own park area, which holds one result until it is released; a slot
-  // that finishes while its park area is held waits, and a slot that has parked can load again.
+  // and are decided after a random time, so the slots finish in either order. As in the
+  // scheduler, a decided slot publishes its status at once and then parks into its own park
+  // area, which holds one result until it is released. A decided slot waits while its park
+  // area is held, parks over a few cycles once it is free, and can then load again.
   int          waiting [$];               // decoded codewords not yet in a slot
   int          slot_sequence [2];
   logic        slot_held [2];
   int          slot_timer [2];
+  int          park_timer [2];
+  int          delay_by_sequence [int];   // decode time instead of a random one
+  int          both_full = 0;             // cycles with both slots decided on a held park area
   int          park_sequence [2];
   int          words_read [2];
   int          grant_timer = 0;
@@ -285,6 +294,9 @@ module tb_formatter;
         slot_held[s] = 1'b1;
         slot_sequence[s] = waiting.pop_front();
         slot_timer[s] = $urandom_range(1, max_delay) * (s == slow_slot ? 4 : 1);
+        if (delay_by_sequence.exists(slot_sequence[s])) begin
+          slot_timer[s] = delay_by_sequence[slot_sequence[s]];
+        end
         load_gap = $urandom_range(2, 6);
         if (s == last_loaded_slot) begin
           same_slot_twice++;
@@ -292,11 +304,11 @@ module tb_formatter;
         last_loaded_slot = s;
       end
 
-      // decode and park
+      // decode, decide and park
       for (int s = 0; s < 2; s++) begin
         if (slot_held[s] && slot_timer[s] != 0) begin
           slot_timer[s]--;
-        end else if (slot_held[s] && !result_valid[s]) begin
+        end else if (slot_held[s] && !decided[s]) begin
           logic [31:0] w;
           int sequence_number;
           sequence_number = slot_sequence[s];
@@ -305,12 +317,22 @@ module tb_formatter;
           w[23:20] = 4'($urandom_range(1, 10));
           w[14:12] = 3'(profile_by_sequence[sequence_number]);
           status_by_sequence[sequence_number] = w;
-          result_status[s] = w;
+          decided_status[s] = w;
+          decided[s] = 1'b1;
+          park_timer[s] = $urandom_range(2, 12);
+        end else if (decided[s] && !result_valid[s] && park_timer[s] != 0) begin
+          park_timer[s]--;
+        end else if (decided[s] && !result_valid[s]) begin
+          result_status[s] = decided_status[s];
           result_valid[s] = 1'b1;
-          park_sequence[s] = sequence_number;
+          park_sequence[s] = slot_sequence[s];
           words_read[s] = 0;
+          decided[s] = 1'b0;
           slot_held[s] = 1'b0;
         end
+      end
+      if (decided == 2'b11 && result_valid == 2'b11) begin
+        both_full++;
       end
     end
   end
@@ -354,6 +376,9 @@ module tb_formatter;
     .result_valid         (2'b00),
     .result_status0       (32'd0),
     .result_status1       (32'd0),
+    .decided              (2'b00),
+    .decided_status0      (32'd0),
+    .decided_status1      (32'd0),
     .park_rd_req          (narrow_read_req),
     .park_rd_slot         (narrow_read_slot),
     .park_rd_index        (narrow_read_index),
@@ -428,12 +453,16 @@ module tb_formatter;
 
   // STIMULUS
   // The framer takes the two channels at random, or in one of the orders that the interface
-  // allows at its bounds: a status word only once the data of a codeword DATA_LEAD later is
-  // in, or a codeword's data only once its own status word is in.
+  // allows at its bounds: a status word only once the data of the codeword DATA_LEAD later
+  // is in, or a codeword's data only once the status word of the codeword STATUS_LEAD later
+  // is in.
   localparam int FREE_ORDER = 0;
   localparam int STATUS_AFTER_DATA = 1;
   localparam int DATA_AFTER_STATUS = 2;
   localparam int DATA_LEAD = 13;
+  localparam int STATUS_LEAD = 3;
+
+  int status_lead = STATUS_LEAD;
 
   int ready_percent = 70;
   int status_ready_percent = 60;
@@ -448,7 +477,8 @@ module tb_formatter;
       end
       DATA_AFTER_STATUS: begin
         out_status_ready = 1'b1;
-        out_ready = decoded_order.size() != 0 && words_seen > decoded_order[0];
+        out_ready = decoded_order.size() != 0
+                 && (words_seen > decoded_order[0] + status_lead || decoded_order[0] + status_lead >= order_end);
       end
       default: begin
         out_ready = $urandom_range(1, 100) <= ready_percent;
@@ -475,6 +505,28 @@ module tb_formatter;
     end else begin
       push(DROPPED, 7, 0);
     end
+  endtask
+
+  task automatic status_ahead(input int lead, input int longest_gap);
+    framer_order = DATA_AFTER_STATUS;
+    status_lead = lead;
+    max_delay = 60;
+    same_slot_twice = 0;
+    both_full = 0;
+    order_end = pushed + 60;
+    for (int n = 0; n < 60; n++) begin
+      slow_slot = n < 30 ? 1 : -1;
+      case ($urandom_range(0, 9))
+        0: push(DROPPED, 7, 0);
+        1: start(TRUNCATED, 5);
+        default: start(DECODED, $urandom_range(0, 7));
+      endcase
+      repeat ($urandom_range(0, longest_gap)) @(negedge clk);
+    end
+    wait_idle(100000);
+    slow_slot = -1;
+    framer_order = FREE_ORDER;
+    max_delay = 40;
   endtask
 
   task automatic wait_idle(input int limit);
@@ -595,27 +647,19 @@ module tb_formatter;
     end
     framer_order = FREE_ORDER;
 
-    // STATUS AHEAD OF DATA: a codeword's data waits for its own status word. Slots finish in
-    // random order, so a slot often decodes two codewords in a row.
-    framer_order = DATA_AFTER_STATUS;
-    max_delay = 60;
-    same_slot_twice = 0;
-    for (int n = 0; n < 60; n++) begin
-      slow_slot = n < 30 ? 1 : -1;
-      case ($urandom_range(0, 9))
-        0: push(DROPPED, 7, 0);
-        1: start(TRUNCATED, 5);
-        default: start(DECODED, $urandom_range(0, 7));
-      endcase
-      repeat ($urandom_range(0, 30)) @(negedge clk);
-    end
-    wait_idle(100000);
-    slow_slot = -1;
+    // STATUS AHEAD OF DATA: a codeword's data waits for its own status word, with one slot
+    // slowed so that the other often decodes two codewords in a row.
+    status_ahead(0, 300);
     if (same_slot_twice == 0) begin
       fail("no slot decoded two codewords in a row");
     end
-    framer_order = FREE_ORDER;
-    max_delay = 40;
+
+    // STATUS AHEAD OF DATA AT THE BOUND: both slots end up holding a parked and a decided
+    // codeword, and the status word of the fourth of them is still taken.
+    status_ahead(STATUS_LEAD, 30);
+    if (both_full == 0) begin
+      fail("the slots never held four codewords at once");
+    end
 
     // LONG DROP RUN: with the status channel held and two entries no longer free, more
     // codewords are dropped than a 16-bit count holds. All of them get their status word.
