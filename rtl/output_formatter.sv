@@ -271,20 +271,20 @@ module output_formatter
   end
 
   // DATA QUEUE
-  // Decoded codewords in order: sequence number for the data channel, and status entry for
-  // the slot that loads the codeword.
-  logic [7:0]  data_queue [DEPTH];
+  // Decoded codewords in order: status entry for the slot that loads the codeword, and the
+  // slot it was loaded into for the data channel.
   logic [3:0]  entry_queue [DEPTH];
+  logic        slot_queue [DEPTH];
   logic [3:0]  data_read;
   logic [3:0]  data_write;
   logic [3:0]  load_read;
   logic [4:0]  data_used;
   logic        data_push;
   logic        data_pop;
-  logic [7:0]  data_sequence;
+  logic        head_slot;
 
   assign data_push = status_push && status_push_kind == DECODED;
-  assign data_sequence = data_queue[data_read];
+  assign head_slot = slot_queue[data_read];
   assign load_entry = entry_queue[load_read];
 
   always_ff @(posedge clk) begin
@@ -309,8 +309,9 @@ module output_formatter
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_data_entry
     logic       data_clock;
-    logic [7:0] data_sequence_entry;
+    logic       slot_clock;
     logic [3:0] status_entry;
+    logic       loaded_slot;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -319,13 +320,23 @@ module output_formatter
       .gated_clk   (data_clock)
     );
 
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load_start && load_read == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
     always_ff @(posedge data_clock) begin
-      data_sequence_entry <= status_push_sequence;
       status_entry <= queue_tail;
     end
 
-    assign data_queue[i] = data_sequence_entry;
+    always_ff @(posedge slot_clock) begin
+      loaded_slot <= load_slot;
+    end
+
     assign entry_queue[i] = status_entry;
+    assign slot_queue[i] = loaded_slot;
   end
 
   // DATA CHANNEL
@@ -342,15 +353,20 @@ module output_formatter
   logic [3:0]   word_left;              // of the held park word
   logic [767:0] hold;
   logic [3:0]   beat_in_word;           // next beat of the held word
-  logic         data_match0;
-  logic         data_match1;
+  logic         head_parked;
   logic [2:0]   data_profile;
   logic         beat_taken;
 
-  assign data_match0 = result_valid[0] && result_status0[31:24] == data_sequence && !data_sent[0];
-  assign data_match1 = result_valid[1] && result_status1[31:24] == data_sequence && !data_sent[1];
-  assign data_pop = data_state == IDLE && data_used != 5'd0 && (data_match0 || data_match1);
-  assign data_profile = data_match0 ? result_status0[14:12] : result_status1[14:12];
+  // Slots load codewords in order and a slot's park area holds its oldest unsent codeword,
+  // so an unsent result in the head's slot is the head. The slot of a head that is not
+  // loaded yet is stale, or unknown after reset, but then no slot holds an unsent result.
+  // The selection is written per slot so that an unknown slot gives 0 in simulation. The
+  // 8-bit sequence number cannot select the result, because it does not tell a codeword
+  // from the one 256 later.
+  assign head_parked = (!head_slot && result_valid[0] && !data_sent[0])
+                    || (head_slot && result_valid[1] && !data_sent[1]);
+  assign data_pop = data_state == IDLE && data_used != 5'd0 && head_parked;
+  assign data_profile = head_slot ? result_status1[14:12] : result_status0[14:12];
   assign beat_taken = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
@@ -364,7 +380,7 @@ module output_formatter
       out_last <= 1'b0;
     end else begin
       if (data_pop) begin
-        data_slot <= !data_match0;
+        data_slot <= head_slot;
         park_rd_index <= 5'd0;
       end
       if (data_state == WAIT && park_rd_valid) begin
@@ -509,6 +525,8 @@ module output_formatter
         else $error("data queue overflow");
       assert (!(load_start && load_read == data_write && data_used != 5'(DEPTH)))
         else $error("load of a codeword without a status entry");
+      assert (!(data_pop && load_read == data_read && data_used != 5'(DEPTH)))
+        else $error("data of a codeword that was not loaded");
       assert (!(load_start && decided[load_slot]))
         else $error("slot loaded while decided");
       assert (!(capture && capture_sequence != queue[capture_entry].first_sequence))

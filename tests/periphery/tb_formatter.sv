@@ -661,6 +661,28 @@ module tb_formatter;
       fail("the slots never held four codewords at once");
     end
 
+    // SEQUENCE WRAP: codeword a decodes slowly in slot 0, 255 drops follow, and a + 256,
+    // which has the same 8-bit sequence number, is parked first in slot 1. Its data must
+    // still go out after that of a.
+    begin
+      int wrapped;
+      wrapped = pushed;
+      delay_by_sequence[wrapped] = 3000;
+      decoded(7);
+      for (int n = 0; n < 255; n++) begin
+        push(DROPPED, 4, 6);
+      end
+      delay_by_sequence[pushed] = 5;
+      decoded(3);
+      while (!result_valid[1]) begin
+        @(negedge clk);
+      end
+      if (result_valid[0] || park_sequence[1] != wrapped + 256) begin
+        fail("sequence wrap: codeword a + 256 was not parked first in slot 1");
+      end
+      wait_idle(20000);
+    end
+
     // LONG DROP RUN: with the status channel held and two entries no longer free, more
     // codewords are dropped than a 16-bit count holds. All of them get their status word.
     status_ready_percent = 0;
