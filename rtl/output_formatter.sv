@@ -23,6 +23,9 @@ module output_formatter
   input  logic [1:0]   result_valid,
   input  logic [31:0]  result_status0,
   input  logic [31:0]  result_status1,
+  input  logic [1:0]   decided,
+  input  logic [31:0]  decided_status0,
+  input  logic [31:0]  decided_status1,
   output logic         park_rd_req,
   output logic         park_rd_slot,
   output logic [4:0]   park_rd_index,
@@ -110,13 +113,14 @@ module output_formatter
     end
   end
 
-  // RESULT CAPTURE
+  // STATUS CAPTURE
   // Slots load decoded codewords in queue order, so each slot knows its codeword's entry.
-  // The status is taken from a slot as soon as its result is parked, one slot a cycle. The
-  // slot's next load comes at least one cycle after its result, which the capture needs.
+  // The status is taken from a slot as soon as its decode is decided, one slot a cycle,
+  // and never waits for the slot's park area. A slot stays decided until it has parked,
+  // far longer than the one cycle that a capture can wait.
   logic [3:0]  load_entry;
   logic [3:0]  slot_entry [2];
-  logic [1:0]  result_taken;            // slot's status is in its entry
+  logic [1:0]  result_taken;            // slot's decided status is in its entry
   logic [1:0]  result_new;
   logic        capture;
   logic        capture_slot;
@@ -124,12 +128,12 @@ module output_formatter
   logic [23:0] capture_result;
   logic [7:0]  capture_sequence;
 
-  assign result_new = result_valid & ~result_taken;
+  assign result_new = decided & ~result_taken;
   assign capture = result_new != 2'b00;
   assign capture_slot = !result_new[0];
   assign capture_entry = slot_entry[capture_slot];
-  assign capture_result = capture_slot ? result_status1[23:0] : result_status0[23:0];
-  assign capture_sequence = capture_slot ? result_status1[31:24] : result_status0[31:24];
+  assign capture_result = capture_slot ? decided_status1[23:0] : decided_status0[23:0];
+  assign capture_sequence = capture_slot ? decided_status1[31:24] : decided_status0[31:24];
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -142,7 +146,7 @@ module output_formatter
       result_taken <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (result_release[s]) begin
+        if (!decided[s]) begin
           result_taken[s] <= 1'b0;
         end
       end
@@ -267,20 +271,20 @@ module output_formatter
   end
 
   // DATA QUEUE
-  // Decoded codewords in order: sequence number for the data channel, and status entry for
-  // the slot that loads the codeword.
-  logic [7:0]  data_queue [DEPTH];
+  // Decoded codewords in order: status entry for the slot that loads the codeword, and the
+  // slot it was loaded into for the data channel.
   logic [3:0]  entry_queue [DEPTH];
+  logic        slot_queue [DEPTH];
   logic [3:0]  data_read;
   logic [3:0]  data_write;
   logic [3:0]  load_read;
   logic [4:0]  data_used;
   logic        data_push;
   logic        data_pop;
-  logic [7:0]  data_sequence;
+  logic        head_slot;
 
   assign data_push = status_push && status_push_kind == DECODED;
-  assign data_sequence = data_queue[data_read];
+  assign head_slot = slot_queue[data_read];
   assign load_entry = entry_queue[load_read];
 
   always_ff @(posedge clk) begin
@@ -305,8 +309,9 @@ module output_formatter
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_data_entry
     logic       data_clock;
-    logic [7:0] data_sequence_entry;
+    logic       slot_clock;
     logic [3:0] status_entry;
+    logic       loaded_slot;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -315,13 +320,23 @@ module output_formatter
       .gated_clk   (data_clock)
     );
 
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load_start && load_read == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
     always_ff @(posedge data_clock) begin
-      data_sequence_entry <= status_push_sequence;
       status_entry <= queue_tail;
     end
 
-    assign data_queue[i] = data_sequence_entry;
+    always_ff @(posedge slot_clock) begin
+      loaded_slot <= load_slot;
+    end
+
     assign entry_queue[i] = status_entry;
+    assign slot_queue[i] = loaded_slot;
   end
 
   // DATA CHANNEL
@@ -338,15 +353,20 @@ module output_formatter
   logic [3:0]   word_left;              // of the held park word
   logic [767:0] hold;
   logic [3:0]   beat_in_word;           // next beat of the held word
-  logic         data_match0;
-  logic         data_match1;
+  logic         head_parked;
   logic [2:0]   data_profile;
   logic         beat_taken;
 
-  assign data_match0 = result_valid[0] && result_status0[31:24] == data_sequence && !data_sent[0];
-  assign data_match1 = result_valid[1] && result_status1[31:24] == data_sequence && !data_sent[1];
-  assign data_pop = data_state == IDLE && data_used != 5'd0 && (data_match0 || data_match1);
-  assign data_profile = data_match0 ? result_status0[14:12] : result_status1[14:12];
+  // Slots load codewords in order and a slot's park area holds its oldest unsent codeword,
+  // so an unsent result in the head's slot is the head. The slot of a head that is not
+  // loaded yet is stale, or unknown after reset, but then no slot holds an unsent result.
+  // The selection is written per slot so that an unknown slot gives 0 in simulation. The
+  // 8-bit sequence number cannot select the result, because it does not tell a codeword
+  // from the one 256 later.
+  assign head_parked = (!head_slot && result_valid[0] && !data_sent[0])
+                    || (head_slot && result_valid[1] && !data_sent[1]);
+  assign data_pop = data_state == IDLE && data_used != 5'd0 && head_parked;
+  assign data_profile = head_slot ? result_status1[14:12] : result_status0[14:12];
   assign beat_taken = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
@@ -360,7 +380,7 @@ module output_formatter
       out_last <= 1'b0;
     end else begin
       if (data_pop) begin
-        data_slot <= !data_match0;
+        data_slot <= head_slot;
         park_rd_index <= 5'd0;
       end
       if (data_state == WAIT && park_rd_valid) begin
@@ -463,14 +483,14 @@ module output_formatter
   assign park_rd_slot = data_slot;
 
   // RELEASE
-  // A slot's park area is given back once its last park word has been read and its status
-  // is in the queue.
+  // A parked result's status was captured when its slot was decided, so a park area is
+  // given back once its last park word has been read.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_release <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        result_release[s] <= result_taken[s] && data_sent[s] && !result_release[s];
+        result_release[s] <= data_sent[s] && !result_release[s];
       end
     end
   end
@@ -505,8 +525,10 @@ module output_formatter
         else $error("data queue overflow");
       assert (!(load_start && load_read == data_write && data_used != 5'(DEPTH)))
         else $error("load of a codeword without a status entry");
-      assert (!(load_start && result_new[load_slot] && capture_slot != load_slot))
-        else $error("slot loaded before its status was captured");
+      assert (!(data_pop && load_read == data_read && data_used != 5'(DEPTH)))
+        else $error("data of a codeword that was not loaded");
+      assert (!(load_start && decided[load_slot]))
+        else $error("slot loaded while decided");
       assert (!(capture && capture_sequence != queue[capture_entry].first_sequence))
         else $error("status captured into the entry of another codeword");
       assert (!(data_state == WAIT && park_rd_grant))
