@@ -1290,6 +1290,10 @@ module layer_scheduler
         else $error("layer_scheduler: write phase starts out of its slot's parity");
       assert (!(park_end && rp5_slot != decide_slot))
         else $error("layer_scheduler: park end out of its slot's parity");
+      assert (!(decided[0] && $past(decided[0]) && !$past(rst) && decided_status0 != $past(decided_status0)))
+        else $error("layer_scheduler: slot A's decided status word changed");
+      assert (!(decided[1] && $past(decided[1]) && !$past(rst) && decided_status1 != $past(decided_status1)))
+        else $error("layer_scheduler: slot B's decided status word changed");
     end
   end
 
