@@ -152,7 +152,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # steps that passed, failed and did not run, and gives each step's time.
 CI_LAYOUT_STEPS = place checks ci-early ci-layout check-global-route ci-clock ci-routing ci-slack \
     equivalence ci-scan views
-CI_FUNCTION_STEPS = ci-tests ci-function bench-sim reset-x-sim
+CI_FUNCTION_STEPS = ci-tests unit-sim ci-function bench-sim reset-x-sim
 CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_DIR = $(BUILD)/ci
 
@@ -179,9 +179,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run, in $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
-.PHONY: ci-tests ci-function ci-early ci-layout ci-clock ci-routing ci-slack ci-scan
+.PHONY: ci-tests unit-sim ci-function ci-early ci-layout ci-clock ci-routing ci-slack ci-scan
 ci-tests:
 	python3 -m pytest -q tests
+
+# The unit testbenches of the front end, assembler, formatter, registers and decode core.
+unit-sim:
+	sh tests/periphery/run.sh
+	JOBS=4 sh tests/core/run.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
