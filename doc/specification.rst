@@ -215,17 +215,27 @@ A pressure stop is raised when all of the following hold:
 
 * a complete codeword waits in the input buffer,
 * the input buffer's fill is at or above the fill mark (``DECODE_CFG``),
-* both slots are in decode, and neither is stopping, in its parity pass,
-  parking or loading.
+* the slot holding the older codeword is in decode and not stopping,
+* the other slot is in decode and not stopping, or it has finished and
+  waits for its park area while that area holds a codeword younger than
+  the older slot's codeword.
+
+A slot is stopping from the cycle in which its early stop is decided, once
+a pressure stop is set for it, and while it reads the last row group of its
+limit, so a pressure stop never lands on the limit boundary. A slot that
+waits for a park area holding an older codeword waits only for the framer,
+and allows no stop.
 
 The slot holding the older codeword then stops at its next row-group
 boundary in the same way as an early stop. Its status gives the row groups
 run and the pressure-stop flag, and its pass flag is 0. The condition is
 evaluated again only after the next load has finished, so one waiting
 codeword stops one decode. When an early stop and a pressure stop fall on
-the same row-group boundary, the early stop wins. A slot that is reading
-the last row group of its limit counts as stopping already, so a pressure
-stop never lands on the limit boundary.
+the same row-group boundary, the early stop wins. A pressure stop raised
+while row groups in flight still complete the older slot's early stop gives
+way to it. The status then carries the pass flag and no pressure flag. The
+condition is not armed again, because the slot frees as the pressure stop
+would have freed it, and the load that follows arms it.
 
 Parking and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +247,10 @@ own APP bank (19 words of 768 bits, bits 768 p to 768 p + 767 of the
 information in word p). Bits at and above K are 0. The slot is then free to
 load its next codeword, while the output sends the parked words. A slot
 that finishes while its park area still holds an unsent codeword waits.
+Its status word is final when it finishes and goes to the status queue at
+once, so a status word never waits for a park area. A park area is free
+once its last park word has been read, whether or not its status word has
+been taken.
 One slot parks at a time, slot A first when both are ready, because the
 even half of a column waits in one 128-bit register until its odd half is
 read.
@@ -372,8 +386,9 @@ The assembler writes half words of 256 bits, one macro at a time. For each
 column it writes the even and odd halves into the low macro and then into
 the high macro, always on odd cycles. Only two 8-beat half buffers are held
 this way, not a whole column. A column's first write needs two free words.
-A codeword starts normally only while the status queue has two free
-entries; otherwise it is dropped at its start.
+The status queue holds 16 entries, each a started codeword or a run of
+drops, besides the word on ``out_status``. A codeword starts normally only
+while two of them are free; otherwise it is dropped at its start.
 
 A drop gives back the words of its codeword from the address where the
 codeword began, because a drop can come before the previous codeword's last
@@ -442,15 +457,17 @@ ib_rewind                     assem., buffer        give back the words of a dro
 ib_fill[8:0], ib_full         buffer                words held, no room for one more word
 status_push_*                 assem., output        queue entry: kind, profile, limit, sequence, count
 slot_free[1:0]                scheduler, loader     slot can be loaded
-load_start, load_slot         loader, scheduler     load begins: profile, limit, sequence
+load_start, load_slot         loader, sched., out.  load begins: profile, limit, sequence; the output records the slot
 load_wr_en/addr/data          loader, APP           768-bit APP write on the slot's write parity
 load_done                     loader, scheduler     last word written
 cw_waiting                    buffer, scheduler     a complete codeword waits (pressure stop)
-result_valid[1:0]             scheduler, output     slot holds a parked result: sequence, status
+decided[1:0]                  scheduler, output     slot's decode has ended and its status word is final, until its park ends
+decided_status0/1[31:0]       scheduler, output     the decided slot's status word
+result_valid[1:0]             scheduler, output     slot's park area holds a result: profile
 park_rd_req/slot/index        output, scheduler     read park word index of a slot
 park_rd_grant                 scheduler, output     the read is issued this cycle
 park_rd_valid, park_rd_data   APP, output           park word, a fixed two cycles after the grant
-result_release[1:0]           output, scheduler     park area of the slot is sent and free
+result_release[1:0]           output, scheduler     last park word of the slot's result read, park area free
 slot_busy[1:0]                scheduler, regs       occupancy, for OCCUPANCY and STATUS
 ============================  ====================  ===================================================
 
