@@ -96,6 +96,11 @@ ports                                                  edge    layer   place
 ``rst_n``, ``axi_rst_n``, ``scan_*``                   north   M5      middle channel
 =====================================================  ======  ======  =====================
 
+The table gives each group's edge. Every pin is placed at its own position
+from the committed pin list (``flow/pins.tsv``), which holds the order and
+positions of release 1.1 that the top level was given, and the floorplan
+check fails on any difference between the layout and the list.
+
 Signals route on M2 to M7 and clocks on M4 to M7.
 
 Power grid

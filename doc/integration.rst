@@ -50,14 +50,18 @@ AXI clock
 ~~~~~~~~~
 
 ``axi_clk`` must be ``clk`` divided by 2 with its rising edges on rising
-edges of ``clk`` at the block's pins. Both constraint sets start the two
-clocks at 0 with no skew between the pins. Every path between the domains is
+edges of ``clk`` at the block's pins. Every path between the domains is
 timed as a synchronous path, which leaves it one ``clk`` period, and there
 are no synchronizers between them. The chip must therefore balance the
-divider's output against ``clk`` up to the two pins. Any skew that it leaves
-between them comes out of the slack of the crossing paths. We have not
-reported that slack on its own, so the skew that the block tolerates is not
-known.
+divider's output against ``clk`` up to the two pins.
+
+The block tolerates ``axi_clk`` arriving at its pin up to 40 ps after
+``clk`` or up to 20 ps before it, at every corner, and the chip must keep
+the skew between the two pins within that window. Both constraint sets
+reserve the window as uncertainty between the two clocks, in place of the
+20 ps of setup and 8 ps of hold uncertainty that every other path carries:
+40 ps setup and 48 ps hold from ``clk`` to ``axi_clk``, 60 ps setup and
+28 ps hold from ``axi_clk`` to ``clk``. The layout is closed with it.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -168,10 +172,10 @@ arrival at both corners, which the flow checks. In run r23 the worst were
 17.2 ps for ``scan_in``, all late and at the slow corner. The ``out_*`` figure is that of the
 output queue counters, whose clock pins the ECO stage puts behind a buffer
 of their own, because ``out_status_ready`` reaches them through 14 cells
-(floorplan notes, section Routing). The pin slots on M5 follow the supply grid,
-so the denser grid of run r23 moved the pins of the north and south edges
-against r15, and on the north edge their order too (section Pin table gives
-them as built). The M4 pins of the west and east edges kept their places.
+(floorplan notes, section Routing). Every signal pin stands where release 1.1 placed it. The floorplan places
+each pin from the committed pin list (``flow/pins.tsv``), which holds their
+order and positions, and the floorplan check fails on any difference
+between the layout and the list (section Pin table).
 
 Power
 -----
@@ -348,8 +352,8 @@ file                               content
 ``pilotfish_ldpc_slow.spef``       extracted parasitics, with the SS model
 ``pilotfish_ldpc_typical.spef``    extracted parasitics, with the TT model
 ``pilotfish_ldpc_fast.spef``       extracted parasitics, with the FF model
-``pilotfish_ldpc.func.sdc``        functional constraints
-``pilotfish_ldpc.shift.sdc``       scan-shift constraints
+``pilotfish_ldpc.func.sdc``        functional constraints, read alone
+``pilotfish_ldpc.shift.sdc``       scan-shift constraints, read alone
 =================================  ==========================================
 
 Each timing model is written in a session that loads only its corner's
@@ -357,6 +361,17 @@ libraries, and from the functional constraints without the inputs' driving
 cell, which the model would otherwise add to every arc. The models are of
 functional mode (``scan_en`` and ``scan_mode`` at 0). The views are not
 signed off until the sign-off run passes.
+
+The delivered SDC of each mode reads alone in any timer, without the
+sign-off setup that the project's own constraints source. ``make views``
+writes it from the mode's constraints on the final layout
+(``flow/handoff_sdc.tcl``). Each port budget counts from a named register
+clock pin, the register nearest the clock's mean arrival at the block's
+registers, where the project's constraints compute that mean arrival on
+whatever layout they are read with. The file gives the pin's mean arrival in
+a comment and propagates the clocks. ``make view-checks`` reads both files
+in OpenSTA with no sign-off setup on the path, and fails on any error or
+warning.
 
 Each corner's session also extracts the routed wires and writes the SPEF
 that its model was timed with. ASAP7's extraction rules hold a single
