@@ -1369,7 +1369,7 @@ module pilotfish_ldpc_tb;
       "framing": watchdog_cycles = 35000;
       "stall": watchdog_cycles = 65000;
       "limits": watchdog_cycles = 85000;
-      "hard_line_rate": watchdog_cycles = 100000;
+      "hard_line_rate": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 40000;
       "axi": watchdog_cycles = 25000;
       "review": watchdog_cycles = 45000;

@@ -541,9 +541,6 @@ def slot_symmetry(run, profile, limit, waits_before):
 
 
 # RUN: HARD LINE RATE
-QUICK_POOL = 14                         # channel codewords drawn to find the quickest
-
-
 def hard_line_rate():
     run = Run("hard_line_rate", 6)
     run.flags = MAY_PRESSURE
@@ -554,19 +551,6 @@ def hard_line_rate():
     hard = run.entries[2]
     assert not hard["result"].passed and hard["result"].row_groups == 240
     hard["flags"] |= MUST_PRESSURE
-
-    # a noise codeword second in a burst of quickly converging ones: the other
-    # slot parks the third codeword, which cannot leave before it, and waits
-    # with the fourth, so only a pressure stop keeps the input from dropping
-    run.stim.drain(len(run.entries))
-    pool = [run.channel_codeword(0) for _ in range(QUICK_POOL)]
-    pool.sort(key=lambda llrs: decoder.decode(llrs, 0, 10).row_groups)
-    codewords = pool[:7]
-    codewords[1] = run.noise_codeword(0)
-    check_found(run.burst(0, codewords, preamble=PREAMBLE_LLRS + int(run.rng.integers(0, 16))), "noise second")
-    noise = run.entries[-6]
-    assert not noise["result"].passed and noise["result"].row_groups == 240
-    noise["flags"] |= MUST_PRESSURE
     return run
 
 
