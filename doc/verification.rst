@@ -140,8 +140,10 @@ limits           limit 1 on a clean channel (profiles 0 and 4), a late last  eac
                  on the one before it, then a non-converging codeword of
                  profile 7 alone and twice in one burst at limit 1, and
                  the same for profile 6
-hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, the non-converging codeword pressure-stopped and
-                 never converging, limit 10                                  replayed bit-exact, every other codeword bit-exact
+hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, both non-converging codewords pressure-stopped and
+                 never converging, limit 10; then a line-rate burst of       replayed bit-exact, every other codeword bit-exact
+                 seven quickly converging profile 0 codewords at the
+                 operating point, the second of them replaced by noise
 resets           ``rst_n`` alone in mid-burst with a codeword in decode,     see Resets below
                  then again; ``axi_rst_n`` alone in mid-burst with
                  codewords queued, then again in a delimiter search
@@ -198,7 +200,7 @@ item   run              check
 =====  ===============  ===================================================================
 R1     workload         the figure comes from OCCUPANCY, and no drop is asserted apart
                         from it; in review, OCCUPANCY stands still while both slots are free
-R2     hard_line_rate   no drop, the non-converging codeword pressure-stopped, its output
+R2     hard_line_rate   no drop, both non-converging codewords pressure-stopped, their output
                         equal to the model's after the reported row groups
 R3     profiles         a line-rate burst per profile with no drop and no pressure stop,
                         decode cycles per codeword printed
@@ -229,28 +231,41 @@ S5     pressure         profile 7 back to back at line rate with no pressure sto
 Results
 ~~~~~~~
 
-Every run passes on the current RTL, built by Verilator 5.046 with the
-memory macros' simulation models. The eleven runs take 16.5 seconds when
-run one after another, of which the lanes run takes 3.4. The sign-off bench
-check, run with six jobs, gave 19.1 and 23.5 seconds of simulation.
-Bits are the data bits compared with the model.
+The figures below were taken at commit 88243c0. Every run passes, built by
+Verilator 5.046 with the memory macros' simulation models as Running it
+shows, and run with ``+verilator+seed+1``, as the sign-off bench check runs
+them. The twelve runs take 14.3 seconds when run one after another, of
+which the lanes run takes 3.0. Bits are the data bits compared with the
+model.
 
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
 run              cycles  seconds  status  codewords  bits     dropped  pressure  truncated  result
                                   words   bit-exact                    stops
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
-workload         28691   2.15     15      15         167808   0        0         0          pass
-profiles         48199   2.70     30      30         177280   0        0         0          pass
-framing          13995   0.80     20      17         25600    0        0         3          pass
-stall            24997   1.65     50      26         26624    24       0         0          pass
-limits           33741   1.66     17      17         55680    0        0         0          pass
-hard_line_rate   21919   1.19     9       9          131328   0        1         0          pass
-resets           16033   0.80     9       8          16384    0        0         1          pass
+workload         28691   1.31     15      15         167808   0        0         0          pass
+profiles         48199   2.02     30      30         177280   0        0         0          pass
+framing          13995   0.60     20      17         25600    0        0         3          pass
+stall            23725   0.99     50      27         27648    23       0         0          pass
+limits           33741   1.59     17      17         55680    0        0         0          pass
+hard_line_rate   40265   1.90     16      16         233472   0        2         0          pass
+resets           16033   0.66     9       8          16384    0        0         1          pass
 axi              7145    0.44     7       7          9216     0        0         0          pass
-review           16947   0.87     7       7          67200    0        0         0          pass
-pressure         14209   0.83     21      21         25600    0        1         0          pass
-lanes            60307   3.41     256     256        262144   0        0         0          pass
+review           16947   0.75     7       7          67200    0        0         0          pass
+pressure         14209   0.73     21      21         25600    0        1         0          pass
+lanes            60307   2.97     256     256        262144   0        0         0          pass
+bypass           3725    0.30     4       4          8192     0        0         0          pass
 ===============  ======  =======  ======  =========  =======  =======  ========  =========  ======
+
+The cycle counts of framing and axi depend on the seed, which drives the
+testbench's random choices. Without a seed they take 13979 and 7153
+cycles, and with seed 5 13973 and 7137. Every other figure is the same
+without a seed. In stall, 23 codewords were dropped in three runs, which
+start at sequences 12, 28 and 42.
+
+The sign-off bench check (``signoff run signoff/pilotfish_ldpc.toml --only
+design,bench -j 4``) passed its design items (14 of 14, 5 s) and bench
+items (16 of 16, 32.2 s with the build), and its twelve runs printed the
+same scores as the table.
 
 The workload prints ``FIGURE cycles_per_codeword 1563``: 37,631 slot-cycles
 for 208,128 received codeword bits. The specification's budget for the same
@@ -275,9 +290,11 @@ profile  codewords  decode cycles     arrival cycles
 7        8          307               441
 =======  =========  ================  ==================
 
-The non-converging codeword of ``hard_line_rate`` was pressure-stopped after
-160 of its 240 row groups, and the older stuck codeword of ``pressure``
-after 112. Both outputs equal the model's after those row groups.
+In ``hard_line_rate`` the non-converging codeword of the first part
+(sequence 2) was pressure-stopped after 160 of its 240 row groups, and the
+noise codeword of the second burst (sequence 10) after 159. The older stuck
+codeword of ``pressure`` was stopped after 112. All three outputs equal the
+model's after their row groups.
 
 Seen while running:
 
@@ -285,10 +302,11 @@ Seen while running:
   (3), not the reset value.
 * In a four-state simulation, and in Verilator with random initial values,
   the memory wrappers' one-access assertions fire in the first three cycles
-  of the initial reset, while the bank enables are still unknown. Each run
-  still ends with ``BENCH PASS``, but the simulator's exit status is 1. With
-  the RTL's assertions compiled out, all eleven runs pass from three random
-  initial states.
+  of the initial reset, while the bank enables are still unknown. In the
+  four-state simulator each run still ends with ``BENCH PASS`` but exits 1.
+  Verilator stops the run at the first failed assertion. With the RTL's
+  assertions compiled out (``--no-assert``), all twelve runs pass from
+  random initial values (``+verilator+rand+reset+2``, seeds 2, 3 and 4).
 
 We checked that the testbench fails on bad input: a single flipped bit in
 one expected data beat fails the workload at that beat, a fill mark of 16
@@ -305,15 +323,29 @@ Interpretations and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A register write is followed by 16 idle cycles before the next beat. The
-  interface specification gives no latency from a write to the core, and a
-  burst start right behind a write would otherwise test that latency.
+  interface specification (section Where requests meet) says that a write
+  takes effect at the ``axi_clk`` edge at which BVALID rises, and that a
+  read or a start beat sampled at that edge or before sees the old value.
+  The testbench does not send a start beat at or next to that edge, so it
+  checks the new settings only once they have long been in force.
 * The status word of a codeword truncated by ``axi_rst_n`` may carry the
   limit of its burst or the reset limit (10). The specification says that
   the burst's settings are gone but not what the field shows.
-* PRESSURE and NO_DELIMITER are checked only once every status word has
-  been sent, since the specification does not say when they count.
-* Sequence numbers are taken to restart at 0 after ``rst_n``, since the
-  core reset clears the queues and counters.
+* The interface specification (section Where requests meet) says that
+  PRESSURE counts when a status word with the pressure flag is taken, and
+  NO_DELIMITER when a burst's search ends without a match. The testbench
+  reads both, with CODEWORDS, FAILED, DROPPED and TRUNCATED, at the end of
+  each run, after the stimulus has ended and every status word has been
+  taken. By then every flagged word has been taken and every search has
+  ended, so PRESSURE must equal the flagged status words and NO_DELIMITER
+  the bursts the vectors give without a match. The cycle at which either
+  counter moves is not checked at the top level. Only DROPPED is also read
+  in mid-run, in ``stall`` while both channels are held. The formatter's
+  unit testbench checks the pressure count word by word (see Unit
+  testbenches).
+* Sequence numbers restart at 0 after ``rst_n``, as the interface
+  specification (section Resets) states. The resets run checks it on the
+  burst after its second ``rst_n`` pulse.
 * A pressure stop is accepted up to the model's natural row-group count.
   Which codewords are stopped in ``stall`` and ``hard_line_rate`` depends
   on the decoder's timing, so those runs allow a stop on any codeword and
@@ -334,7 +366,8 @@ clock-gate cell beside the files of ``design.json``. For example::
         --Mdir build/tb/obj -o sim
     build/tb/obj/sim +test=workload +period_ns=0.678
 
-``+cases=DIR`` reads the vector files from another folder.
+``+cases=DIR`` reads the vector files from another folder, and
+``+verilator+seed+N`` sets the seed of the testbench's random choices.
 
 Vectors
 ~~~~~~~
@@ -517,7 +550,8 @@ Scan and reset checks
 
 Two short simulations of our own cover what the testbench does not: the
 scan chains of the placed netlist in shift mode, and the control outputs
-after reset in four-state logic. Neither runs in CI yet.
+after reset in four-state logic. CI runs both, the scan shift on the routed
+netlist (``make ci-scan``) and the reset check in the function lane.
 
 Scan shift
 ~~~~~~~~~~
@@ -612,3 +646,136 @@ The run takes under 1 s. We saw it fail on a copy of the RTL in which
 ``s_axi_bvalid`` lost its reset: ``s_axi_bvalid`` was unknown at 1392 of
 1394 edges, ``s_axi_awready`` and ``s_axi_wready`` at 1383, and the
 register write got no response, so 4 of 11 checks failed.
+
+Unit testbenches
+----------------
+
+The front end, the assembler, the output formatter, the registers and the
+decode core each have a testbench of their own. ``tests/periphery/run.sh``
+builds and runs the first four, each in Verilator with ``--assert``, and
+passes a testbench only on ``PASS`` with no ``FAIL`` or ``%Error``. ``tests/core/run.sh`` builds the decode core with the memory
+models, writes its vector file from the reference model
+(``tests/core/make_vectors.py``) and runs six tests, which check every
+status word and park word against the model. ``make unit-sim`` runs both,
+and CI runs it as a step of the function lane. At 88243c0 every test passed
+in 67 s with four threads.
+
+The formatter's testbench replaces the decode core by a model that parks
+as the scheduler does: one result per park area, the status word published
+while a slot is decided, and parking 2 to 12 cycles after the park area is
+free. The core's testbench drives the load port itself and times its tests
+by the scheduler's state.
+
+The table gives the tests added for the formatter's and the scheduler's
+mends, each with the failure it gave before the mend, as the commits that
+added them record it, and its result at 88243c0. The frozen RTL is
+2943005. Two of the formatter's tests were first run on later
+formatters, and the saturated run on a variant, as the table says.
+
+===============================  ==================================  ======================================  ==============================
+test                             checks                              before the mend                         at 88243c0
+===============================  ==================================  ======================================  ==============================
+formatter: data ahead of status  status word n is taken only once    2943005: ``stuck: 81 of 141 status      pass
+                                 the data of n + 13 is in; no        words, 13 codewords of data left``
+                                 codeword up to n + 13 may be
+                                 dropped, and data must run 13
+                                 ahead at some time
+formatter: status ahead of data  the data of n is taken only once    5a14487: ``stuck: 205 of 261 status     pass; with n + 4 the formatter
+                                 status word n + 3 is in (and, with  words, 10 codewords of data left``,     stalls (208 of 261, 16 left)
+                                 one slot slowed, once its own is    and stuck with n + 2 too
+                                 in); both slots must at some time
+                                 hold a parked and a decided
+                                 codeword
+formatter: long drop run         65,600 drops behind a held status   2943005: assertion ``status queue       pass
+                                 channel, each with its own status   overflow`` (a 16-bit run count)
+                                 word
+formatter: saturated run         a second formatter with ``RUN_BITS  a variant that appends to a full        pass
+                                 = 3``: 16 full runs queued, five    queue: ``status word 71642000,
+                                 more drops with no status word,     expected 01642000`` (2943005 has no
+                                 later words with their own          run width to set)
+                                 sequence numbers
+formatter: sequence wrap         codeword a decodes for 3,000        937fb2a: 174 errors, the first          pass
+                                 cycles in slot 0, 255 drops         ``sequence 261 beat 0 is
+                                 follow, and a + 256 is parked       e1c3c3c787870f0f, expected
+                                 first in slot 1; its data must      0e1e1e3c3c3c7878``
+                                 follow that of a
+formatter: pressure count        the pressure count pulses equal     2943005: ``counter pulses 32 23 0 90    pass
+                                 the status words taken with the     19, expected 32 23 17 90 19``
+                                 pressure flag
+core: race                       pressure in the cycle of the        2943005: ``case 4: status 2ca25688,     pass: 0 and 0, 0 and 0, then 1
+                                 younger slot's early stop, in that  model 2ca05af0``; raised and flagged 1  raised and 0 flagged where the
+                                 of the older slot's, and while the  and 1, 1 and 0, 1 and 0; 3 errors       stop gives way
+                                 older slot's last group is in
+                                 flight
+core: blocked                    slot B parks a codeword younger     2943005: status 2ea00af0 after 240 row  pass: slot A stopped after 135
+                                 than slot A's and waits with the    groups, no stop raised                  row groups (2ea20687)
+                                 next; slot A must be
+                                 pressure-stopped and match the
+                                 model cut at the same row group
+core: held                       slot A waits with a result older    passes on 2943005 too; a probe that     pass: no stop raised
+                                 than slot B's codeword in decode;   let every waiting slot count failed it
+                                 no stop may be raised               (slot B stopped, 2ea2067a) and failed
+                                                                     race
+core: row-group latency          in every test, the read of a        two registers added on the APP write    pass: worst 11 cycles over
+                                 group's last edge at the macros     path in a local edit: every test        1,824 row groups
+                                 against the macro write of its      failed with ``latency 13 cycles, bound
+                                 first updated word, at most 11      11``
+                                 cycles; the timed groups must
+                                 equal the row groups reported
+===============================  ==================================  ======================================  ==============================
+
+The 1,824 row groups of the latency check come from pair (114), limits
+(117), pressure (123), race (867), blocked (249) and held (354). The
+formatter's testbench ends with 66,134 status words and 9,846 data beats
+checked.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* A drop that finds the status queue full with its last run at 2^32 - 1
+  gets no status word, is not counted in DROPPED and raises no assertion.
+  The interface specification (section Where requests meet) states the
+  limit. At the fastest drop rate it takes 14.6 s of held status channel.
+  Only the saturated run of the formatter's testbench, at a run width of 3
+  bits, reaches it.
+* The framer-order bounds (status 3 ahead of data, data 13 ahead of
+  status), the long drop run and the sequence wrap are tested only in the
+  formatter's testbench, with its model of the decode core. The top-level
+  testbench already has the twelve runs that the sign-off bench check
+  allows. The bounds were checked once at the top level, on a copy of the
+  workload run that was not committed: status 3 ahead ran with no stall, 4
+  ahead stalled, and data 13 ahead had no drop.
+* The formatter's data-ahead test fails a drop of codewords up to n + 13
+  and requires data to run 13 ahead, but it does not check how far beyond
+  that codewords still start. The formatter also starts n + 14 and n + 15
+  (in the test's draw the first drop is n + 16), so a formatter that
+  dropped n + 14 would pass.
+* A pressure stop can still be raised on the older slot when the younger
+  slot's early stop is already decided by row groups in flight but not yet
+  seen. The younger slot then frees when those groups complete anyway, and
+  the stop ends the older decode early without need. The hardware cannot
+  see that early stop sooner, because a row group's clean flags come only
+  when it completes.
+* The scheduler clears a slot's parked-behind record when the other slot
+  parks and when its own park area is given back. Neither clear is needed
+  for correct function. The record is read only while its slot waits in
+  PARK_WAIT and is computed again at each of the slot's park ends. After
+  the other slot parks, that slot stays free until its next load makes it
+  the younger one, and a park area behind an unparked older codeword
+  cannot be given back. A mutant on either clear would survive.
+* The scheduler's ``younger`` register takes ``load_slot`` at every
+  ``load_start``, while a slot takes a load only when it is free. The
+  design relies on the loader starting a load only into a free slot. The
+  formatter's assertion refuses only a load into a decided slot.
+* The second burst of ``hard_line_rate`` takes the seven quickest-converging
+  of fourteen channel codewords, with noise in place of the second,
+  because ordinary draws did not reproduce the drop. A line-rate run of
+  sixteen codewords with one noise codeword has not been reproduced at the
+  top level.
+* The pressure-stop rules on the early-stop race and on a slot waiting
+  behind the older codeword are not tested together in one top-level
+  line-rate case. Each is tested alone in the core's testbench (race,
+  blocked and held), and the second also in ``hard_line_rate``.
+* The core's testbench times its stimulus and the row-group latency
+  through hierarchical references into the scheduler and the APP memory.
+  A renamed signal breaks its build rather than letting it pass.
