@@ -185,8 +185,8 @@ ci-tests:
 
 # The unit testbenches of the front end, assembler, formatter, registers and decode core.
 unit-sim:
-	sh tests/periphery/run.sh
-	JOBS=4 sh tests/core/run.sh
+	BUILD=build/periphery sh tests/periphery/run.sh
+	BUILD=build/core JOBS=4 sh tests/core/run.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function

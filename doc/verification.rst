@@ -140,10 +140,8 @@ limits           limit 1 on a clean channel (profiles 0 and 4), a late last  eac
                  on the one before it, then a non-converging codeword of
                  profile 7 alone and twice in one burst at limit 1, and
                  the same for profile 6
-hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, both non-converging codewords pressure-stopped and
-                 never converging, limit 10; then a line-rate burst of       replayed bit-exact, every other codeword bit-exact
-                 seven quickly converging profile 0 codewords at the
-                 operating point, the second of them replaced by noise
+hard_line_rate   nine full-length codewords at line rate, the third of them  no drop, the non-converging codeword pressure-stopped and
+                 never converging, limit 10                                  replayed bit-exact, every other codeword bit-exact
 resets           ``rst_n`` alone in mid-burst with a codeword in decode,     see Resets below
                  then again; ``axi_rst_n`` alone in mid-burst with
                  codewords queued, then again in a delimiter search
@@ -200,7 +198,7 @@ item   run              check
 =====  ===============  ===================================================================
 R1     workload         the figure comes from OCCUPANCY, and no drop is asserted apart
                         from it; in review, OCCUPANCY stands still while both slots are free
-R2     hard_line_rate   no drop, both non-converging codewords pressure-stopped, their output
+R2     hard_line_rate   no drop, the non-converging codeword pressure-stopped, its output
                         equal to the model's after the reported row groups
 R3     profiles         a line-rate burst per profile with no drop and no pressure stop,
                         decode cycles per codeword printed
@@ -231,10 +229,12 @@ S5     pressure         profile 7 back to back at line rate with no pressure sto
 Results
 ~~~~~~~
 
-The figures below were taken at commit 88243c0. Every run passes, built by
-Verilator 5.046 with the memory macros' simulation models as Running it
-shows, and run with ``+verilator+seed+1``, as the sign-off bench check runs
-them. The twelve runs take 14.3 seconds when run one after another, of
+The figures below were taken at commit 88243c0, and those of
+``hard_line_rate`` at ac110df, which restores the specification's locked
+case with the same RTL. Every run passes, built by Verilator 5.046 with the
+memory macros' simulation models as Running it shows, and run with
+``+verilator+seed+1``, as the sign-off bench check runs them. The twelve
+runs take 14.0 seconds when run one after another, of
 which the lanes run takes 3.0. Bits are the data bits compared with the
 model.
 
@@ -247,7 +247,7 @@ profiles         48199   2.02     30      30         177280   0        0        
 framing          13995   0.60     20      17         25600    0        0         3          pass
 stall            23725   0.99     50      27         27648    23       0         0          pass
 limits           33741   1.59     17      17         55680    0        0         0          pass
-hard_line_rate   40265   1.90     16      16         233472   0        2         0          pass
+hard_line_rate   21919   1.60     9       9          131328   0        1         0          pass
 resets           16033   0.66     9       8          16384    0        0         1          pass
 axi              7145    0.44     7       7          9216     0        0         0          pass
 review           16947   0.75     7       7          67200    0        0         0          pass
@@ -290,11 +290,10 @@ profile  codewords  decode cycles     arrival cycles
 7        8          307               441
 =======  =========  ================  ==================
 
-In ``hard_line_rate`` the non-converging codeword of the first part
-(sequence 2) was pressure-stopped after 160 of its 240 row groups, and the
-noise codeword of the second burst (sequence 10) after 159. The older stuck
-codeword of ``pressure`` was stopped after 112. All three outputs equal the
-model's after their row groups.
+In ``hard_line_rate`` the non-converging codeword (sequence 2) was
+pressure-stopped after 160 of its 240 row groups, and the older stuck
+codeword of ``pressure`` after 112. Both outputs equal the model's after
+their row groups.
 
 Seen while running:
 
@@ -767,15 +766,16 @@ Known weaknesses
   ``load_start``, while a slot takes a load only when it is free. The
   design relies on the loader starting a load only into a free slot. The
   formatter's assertion refuses only a load into a decided slot.
-* The second burst of ``hard_line_rate`` takes the seven quickest-converging
-  of fourteen channel codewords, with noise in place of the second,
-  because ordinary draws did not reproduce the drop. A line-rate run of
-  sixteen codewords with one noise codeword has not been reproduced at the
-  top level.
+* The top-level testbench and its cases are the specification's locked
+  copies, so the line-rate case of a noise codeword second in a burst of
+  quickly converging ones, which dropped two good codewords on the RTL of
+  2943005, is not a top-level run. The core's testbench carries the same
+  situation (blocked). A line-rate run of sixteen codewords with one noise
+  codeword has not been reproduced at the top level.
 * The pressure-stop rules on the early-stop race and on a slot waiting
   behind the older codeword are not tested together in one top-level
   line-rate case. Each is tested alone in the core's testbench (race,
-  blocked and held), and the second also in ``hard_line_rate``.
+  blocked and held).
 * The core's testbench times its stimulus and the row-group latency
   through hierarchical references into the scheduler and the APP memory.
   A renamed signal breaks its build rather than letting it pass.
