@@ -38,7 +38,10 @@ Findings
      - Finished slots park in spare APP words and load at once. An
        input-pressure stop ends the older decode at a fill mark, flagged
        with the row groups run. Drops get ordered status words.
-     - bench run ``hard_line_rate`` (pressure stop replayed bit-exact)
+     - bench run ``hard_line_rate`` (pressure stop replayed bit-exact);
+       core unit tests ``blocked`` and ``held`` (a finished slot that waits
+       behind the older codeword allows the stop, one that waits only for
+       the framer does not)
    * - R3
      - blocker
      - A heavily shortened profile cost a full mother-code decode per
