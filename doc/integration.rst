@@ -8,21 +8,13 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
-The views and figures are those of release 1.1, the commit that carries the
-sign-off record of run r31. Its cells and signal wiring are those of release
-1.0 (commit e4d3352, whose layout run r23 built) to the byte, so the timing,
-clock and view figures of r23 and r26 below hold for it; only the supply
-grid differs, at the macro edges. Run r31 signed release 1.1 off from a
-clean checkout with the verdict SIGNOFF PASS, power and the static drop
-judged (section Power). The drop figure holds only with the block placed on
-the chip's bump lattice as section Static drop and the bump lattice
-requires. The release bars passed too (run r32, SIGNOFF PASS on a clean
-checkout of the release commit, with the same figures). Release 1.0
-ended SIGNOFF OPEN (run r26): the power check refused the memory figure of
-the 64x256 SRAM that the specification's limits then held, 0.0, an invalid
-limit since the power setting takes only figures above zero, and the drop
-check therefore did not run; under the release bars (run r28) the verdict
-was SIGNOFF FAIL.
+The views and figures are those of the layout that the sign-off record run
+r34 built from a clean checkout of commit ac110df. Its sign-off verdict is
+given in the README. Release 1.1 is the last release. Since then the RTL
+has changed in the status queue, the decided status, the pressure stop and
+the pressure count, and both modes' constraints reserve a skew window
+between the two clocks. Sections Power and Static drop and the
+bump lattice still give the figures of the release 1.1 layout.
 
 Clocks
 ------
@@ -43,8 +35,9 @@ south down the channel of the middle lane group to a trunk buffer (BUFx24)
 at the top of the band, 3 um below the APP row, and the tree spreads from
 there (floorplan notes, section Clock tree). ``axi_clk`` runs down the same
 channel. Two delay buffers (BUFx4) ahead of its trunk buffer bring its mean
-arrival to within 10 ps of that of ``clk`` at the slow corner. The 510 clock
-gates (503 on ``clk``, 7 on ``axi_clk``) are sinks of the tree.
+arrival to within 10 ps of that of ``clk`` at the slow corner (2.1 ps early
+at SS and 3.2 ps late at FF). The 542 clock gates (535 on ``clk``, 7 on
+``axi_clk``) are sinks of the tree.
 
 AXI clock
 ~~~~~~~~~
@@ -68,24 +61,25 @@ Insertion delay
 
 The specification holds the core insertion delay to at most 380 ps at the
 slow corner, so that the chip can balance the block with the DSP and the
-framer. The flow's clock report of run r23, the release build, gives these
-arrivals on the routed and extracted design, with the derates. A mean takes
-each register midway between its early and its late arrival; a range runs
-from the earliest early to the latest late arrival.
+framer. The flow's clock report of the final layout (``make check-clock
+CLOCK_STAGE=final``) gives these arrivals on the routed and extracted
+design, with the derates. A mean takes each register midway between its
+early and its late arrival; a range runs from the earliest early to the
+latest late arrival.
 
 ==================================  ===================  ===================
-figure (run r23)                    SS                   FF
+figure (run r34)                    SS                   FF
 ==================================  ===================  ===================
-``clk``, mean at the registers      300.1 ps             188.4 ps
-``clk``, registers                  262.1 to 351.5 ps    163.1 to 222.5 ps
-``clk``, SRAM clock pins            267.0 to 331.8 ps    163.9 to 211.1 ps
-``axi_clk``, mean at the registers  295.3 ps             190.5 ps
-``axi_clk``, registers              270.8 to 320.1 ps    175.0 to 207.0 ps
+``clk``, mean at the registers      306.6 ps             194.4 ps
+``clk``, registers                  268.2 to 355.9 ps    168.4 to 226.7 ps
+``clk``, SRAM clock pins            260.0 to 333.3 ps    168.0 to 216.1 ps
+``axi_clk``, mean at the registers  304.4 ps             197.6 ps
+``axi_clk``, registers              279.2 to 331.1 ps    181.3 to 214.1 ps
 ==================================  ===================  ===================
 
-The latest arrival at the slow corner (351.5 ps) is 28.5 ps inside the
-limit. The timing models carry the built
-tree, so the top's timer sees these delays in the models' arcs.
+The latest arrival at the slow corner (355.9 ps, at a register of lane 36)
+is 24.1 ps inside the limit. The timing models carry the built tree, so the
+top's timer sees these delays in the models' arcs.
 
 Shift mode
 ~~~~~~~~~~
@@ -146,9 +140,8 @@ to the pin, and an output delay is the time the chip needs from the pin to
 the next edge. Both count from the mean clock arrival at the block's
 registers, so the chip times its own registers at the interface against that
 mean. The block's part is the period less the external delay and the 20 ps
-of setup uncertainty. In run r23 every functional port path met its budget
-at SS, TT and FF. The minimum delays are 0, so an
-input may change at the edge and an output changes no earlier than the edge.
+of setup uncertainty. The minimum delays are 0, so an input may change at
+the edge and an output changes no earlier than the edge.
 
 Every input is driven by a BUFx2 (``BUFx2_ASAP7_75t_L``) and every output
 drives 10 fF, in both modes.
@@ -166,13 +159,34 @@ ports                             clock        mode      edge   external  block'
 The reset pins and the scan controls have no budget (sections Resets and
 Scan). The functional ports keep their budgets in shift mode.
 
+Every functional port path of the r34 layout meets its budget at SS, TT and
+FF, timed in OpenSTA on the hand-off netlist with each corner's SPEF and the
+delivered functional SDC. The least setup slack of a port path is +11.2 ps
+(``llr_valid`` at SS) and the least hold slack +10.5 ps
+(``s_axi_awaddr[10]`` at FF).
+
 The registers behind the ports stand within 30 ps of their clock's mean
-arrival at both corners, which the flow checks. In run r23 the worst were
-11.2 ps for ``llr_*``, 25.3 ps for ``out_*``, 2.6 ps for ``s_axi_*`` and
-17.2 ps for ``scan_in``, all late and at the slow corner. The ``out_*`` figure is that of the
-output queue counters, whose clock pins the ECO stage puts behind a buffer
-of their own, because ``out_status_ready`` reaches them through 14 cells
-(floorplan notes, section Routing). Every signal pin stands where release 1.1 placed it. The floorplan places
+arrival at both corners, which the flow checks. The worst of each interface
+on the r34 layout, with a positive offset for a register clocked after the
+mean:
+
+===========  ========  ======  ======================================================  ====================
+ports        offset    corner  register                                                port
+===========  ========  ======  ======================================================  ====================
+``llr_*``    +15.2 ps  FF      ``u_frontend.set_threshold[0]``                         ``llr_burst_start``
+``out_*``    +18.0 ps  SS      ``u_output.queue_used[4]``                              ``out_status_ready``
+``s_axi_*``  -3.7 ps   SS      ``u_axi.w_held``                                        ``s_axi_wvalid``
+``scan_*``   +18.3 ps  SS      ``u_core.gen_lane[88].u_lane.gen_slot[0].sign_done_n``  ``scan_in[12]``
+===========  ========  ======  ======================================================  ====================
+
+The ``out_*`` figure is that of the output queue counters, whose clock pins
+the ECO stage puts behind a buffer of their own, because
+``out_status_ready`` reaches them late in the cycle (floorplan notes,
+section Routing). On r34 its worst path to them passes nine cells (the
+input buffer, seven gates and a hold buffer) and keeps 20.9 ps of setup
+slack at SS, on ``queue_used[4]``.
+
+Every signal pin stands where release 1.1 placed it. The floorplan places
 each pin from the committed pin list (``flow/pins.tsv``), which holds their
 order and positions, and the floorplan check fails on any difference
 between the layout and the list (section Pin table).
@@ -276,11 +290,11 @@ so 1.2 mV a rail is left for the chip's grid at this offset.
 Scan
 ----
 
-The block is full scan. Every flop is a scan flop (SDFH), 32,350 of them in
-run r15, of which 32,139 are on ``clk`` and 211 on ``axi_clk``. The layout
-stitches them into 16 chains of near-equal length, which start and end near
-the scan pins in the middle of the north edge. The clock gates are held open
-by ``scan_en``.
+The block is full scan. Every flop is a scan flop (SDFH), 32,954 of them in
+the r34 layout, of which 32,743 are on ``clk`` and 211 on ``axi_clk``. The
+layout stitches them into 16 chains of near-equal length, which start and
+end near the scan pins in the middle of the north edge. The clock gates are
+held open by ``scan_en``.
 
 =============  =====  =====  =====================================  ===========
 port           dir    width  shift                                  function
@@ -291,18 +305,19 @@ port           dir    width  shift                                  function
 ``scan_out``   out    16     chain outputs                          follows the last flop
 =============  =====  =====  =====================================  ===========
 
-The lengths below are those of runs r15 and r23 alike. Since r19 every chain
-is stitched again along the clock tree after the tree is built (floorplan
-notes, section Scan chains), which keeps each chain's flops and changes their
-order. The chip's test logic must take the lengths from the chain
-order that the layout being handed over wrote.
+The lengths below are those of the r34 layout, from the floorplan check and
+the chain order that the stitch wrote. Every chain is stitched again along
+the clock tree after the tree is built (floorplan notes, section Scan
+chains), which keeps each chain's flops and changes their order. The chip's
+test logic must take the lengths from the chain order that the layout being
+handed over wrote.
 
 ==========  ===========  ============  ===============  =======  ===========
 chain       flops on     lockup latch  flops on         length   ``scan_out``
             ``clk``                    ``axi_clk``
 ==========  ===========  ============  ===============  =======  ===========
-0 to 14     2022         none          0                2022     true
-15          1809         1             211              2020     true
+0 to 14     2060         none          0                2060     true
+15          1843         1             211              2054     true
 ==========  ===========  ============  ===============  =======  ===========
 
 - The SDFH flops have QN only, so a chain inverts at every stage. Flop k of
@@ -321,11 +336,11 @@ In shift the chip's test logic holds ``scan_en`` and ``scan_mode`` at 1 and
 drives both clocks as in section Clocks. It drives ``scan_in`` and reads
 ``scan_out`` within the budgets of section Port timing, and the reset pins
 within the same 2 ns budget, since ``scan_mode`` takes their synchronisers
-out of the path. With that budget shift mode met setup at every corner
-(+2,217.6 ps at SS) and hold (+6.4 ps at FF) on the release layout (runs
-r24 and r26); under the earlier bound of 678 ps on the resets it missed by
-40 ps (run r23). The scan shift simulation passed through all 16 chains on the
-routed netlist of the same flow in a clean-checkout run of ``make ci``.
+out of the path. With that budget shift mode meets setup (+2,164.9 ps at
+SS) and hold (+7.4 ps at FF) on the r34 layout, timed in OpenSTA on the
+hand-off netlist with each corner's SPEF and the delivered shift SDC. The
+scan shift simulation (``make scan-sim``) passes through all 16 chains on
+the r34 routed netlist.
 
 Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their
 changes are not timed and the delay of their nets inside the block is not
@@ -369,9 +384,24 @@ writes it from the mode's constraints on the final layout
 clock pin, the register nearest the clock's mean arrival at the block's
 registers, where the project's constraints compute that mean arrival on
 whatever layout they are read with. The file gives the pin's mean arrival in
-a comment and propagates the clocks. ``make view-checks`` reads both files
+a comment and propagates the clocks. Each mode's constraints choose their
+own references, so the two files name different pins. On the r34 layout
+they are:
+
+=====  ===========  ====================================================================  =======  =======  =======
+mode   clock        reference pin                                                         SS       TT       FF
+=====  ===========  ====================================================================  =======  =======  =======
+func   ``clk``      ``u_assembler.gen_buffer[1].gen_slot[0].odd_llrs[25]$_DFF_P_/CLK``    306.5    234.9    194.4
+func   ``axi_clk``  ``u_axi.delim_lo[17]$_SDFF_PP1_/CLK``                                 304.3    236.8    197.6
+shift  ``clk``      ``u_core.u_app.data_stage10_n[224]$_DFF_P_/CLK``                      309.8    236.8    195.4
+shift  ``axi_clk``  ``u_axi.s_axi_arready$_SDFF_PP0_/CLK``                                302.8    235.8    196.7
+=====  ===========  ====================================================================  =======  =======  =======
+
+The last three columns give the clock's mean arrival at the registers in
+ps, as each file's comment states it. ``make view-checks`` reads both files
 in OpenSTA with no sign-off setup on the path, and fails on any error or
-warning.
+warning. On the r34 views both read alone with the two clocks and no
+fault.
 
 Each corner's session also extracts the routed wires and writes the SPEF
 that its model was timed with. ASAP7's extraction rules hold a single
@@ -418,10 +448,12 @@ The tolerance is 2 ps. It is derived as follows:
   f''(x - x0)(x1 - x)/2, about 0.12 ps. We allow 0.2 ps for every output.
 - Rounding. The model gives two decimals, 0.005 ps, or 0.01 ps once derated.
 - Timers. The models are written by the router's timer and the flat figures
-  come from OpenSTA, with the same Liberty, netlist and SPEF. On the paths
-  we compared they agree to about 0.5 ps a path at SS (the worst setup slack
-  of ``clk`` is 22.17 and 22.58 ps, the AXI capture clock's latency 278.94
-  and 278.84 ps), and clock-to-output agrees to within about 1 ps.
+  come from OpenSTA, with the same Liberty, netlist and SPEF. On the worst
+  port path of r34 at SS (``llr_valid`` to ``u_frontend.set_pattern[31]``)
+  they agree to about 0.1 ps: the data takes 313.17 and 313.06 ps from the
+  port, the capture clock arrives at 284.22 and 284.17 ps, and setup is
+  16.91 and 16.90 ps. Clock-to-output agrees to within 1.02 ps at SS and
+  0.66 ps at FF.
 
 These add up to about 1.2 ps. We round up to 2 ps, a quarter of the hold
 uncertainty, so that an error the check lets pass is covered by the
@@ -434,34 +466,36 @@ hide a miss, and the two timers differ by more than 2 ps on a few gates (see
 below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
 that the model never takes more than that of the top's margin.
 
-On the release layout of run r23 the check compared 1,208 arcs at each
-corner, in about five minutes a corner, and found no fault:
+On the r34 layout the check compared 1,208 arcs at each corner and found no
+fault. ``make views view-checks`` took 13 minutes on 4 threads.
 
 ======  ==========================  ===========================  ======
 corner  worst difference            arc                          faults
 ======  ==========================  ===========================  ======
-SS      +9.33 ps (182.05, 172.72)   ``s_axi_araddr[10]`` setup   0
-FF      +5.81 ps (69.64, 63.83)     ``s_axi_araddr[10]`` setup   0
+SS      +10.45 ps (115.09, 104.64)  ``s_axi_araddr[5]`` hold     0
+FF      +6.83 ps (96.82, 89.99)     ``s_axi_araddr[5]`` hold     0
 ======  ==========================  ===========================  ======
 
-Both worst arcs are pessimistic. On run r15, with one tolerance of 2 ps both
-ways, the check failed 6 arcs at SS and 9 at FF, every one of them
+Both worst arcs are pessimistic. With one tolerance of 2 ps both ways the
+check fails 13 arcs of r34 at SS and 11 at FF, every one of them
 pessimistic and on ``s_axi_araddr``, ``out_ready`` or ``out_status_ready``.
-On the worst path the router's timer gives the AO332x1 gate ``_110841_``
-114.91 ps where OpenSTA gives 104.62 ps, at the same input slew (98.6 ps)
-and load (9.77 fF). A copy of r23's SS model with the setup arc of
-``llr_valid`` lowered by 5 ps failed as it should::
+In run r15 such a gap was traced to a single gate: the router's timer gave
+the AO332x1 gate ``_110841_`` 114.91 ps where OpenSTA gave 104.62 ps, at
+the same input slew (98.6 ps) and load (9.77 fF). A copy of the r34 SS
+model with the setup arc of ``llr_valid`` lowered by 5 ps fails as it
+should::
 
-   FAIL llr_valid setup clk rise rise max: model 12.99 ps, flat 17.45 ps, difference -4.46 ps
+   FAIL llr_valid setup clk rise rise max: model 30.82 ps, flat 35.75 ps, difference -4.93 ps
 
 The LEF abstract is compared with the final DEF and the technology LEF by
 ``scripts/check_abstract.py``. It checks the outline size and origin, each
 signal pin's name, direction, layer, edge and exact shape against the DEF's
 ``PINS``, that ``VDD`` and ``VSS`` are pins carrying every M9 strap of their
 net, and that the obstructions cover the whole outline, apart from the pins,
-on every routing layer that the signal nets use. On run r23 it passes: the
-LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS`` carry all 63
-of their M9 straps each. A copy with ``llr_valid`` moved by 1 um failed::
+on every routing layer that the signal nets use. On the r34 layout it
+passes: the LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS``
+carry all 63 of their M9 straps each. A copy with ``llr_valid`` moved by
+1 um fails::
 
    FAIL pin llr_valid: LEF M4 (0.000, 98.632, 0.084, 98.656) on the west edge at 98.644 um, DEF M4 (0.000, 97.632, 0.084, 97.656) on the west edge at 97.644 um
 
