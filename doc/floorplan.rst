@@ -449,8 +449,8 @@ Routing
   it finds is cured with metal bridges.
 - The ECO stage (``flow/eco.tcl``) repairs the routed design on extracted
   wires. The queue counters of the output stage (``u_output.queue_used``)
-  take ``out_status_ready`` through 14 cells against the framer's 340 ps
-  budget and missed setup by 4.1 ps in the sign-off timer (2.1 ps in the
+  take ``out_status_ready`` through a long path against the framer's
+  340 ps budget (14 cells in run r19, 9 in r34) and missed setup by 4.1 ps in the sign-off timer (2.1 ps in the
   router's) after routing in run r19. Their clock pins get a BUFx4f of their
   own, which took them from 6 ps to 29 ps after the mean arrival in run r22,
   inside the 30 ps that the clock check allows a port's registers (a BUFx2

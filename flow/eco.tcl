@@ -26,7 +26,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # USEFUL SKEW
-# The queue counters of the output stage take out_status_ready through 14 cells against the
+# The queue counters of the output stage take out_status_ready through many cells against the
 # framer's budget, and the tree clocked them early (run r19), so their clock pins get a buffer
 # of their own. A BUFx2 took them 33 ps past the mean, beyond the 30 ps that the clock tree
 # check allows a port's registers, so the buffer is a BUFx4f. The repair below covers the paths

@@ -20,7 +20,7 @@ foreach corner $corners {
 
 # REFERENCES
 # The sign-off constraints choose each clock's reference register on the layout they are read
-# with. Reading them once here on the release layout fixes that choice.
+# with. Reading them once here on the delivered layout fixes that choice.
 set ::clock_tree_built 1
 read_sdc $input
 array set chosen [array get ::clock_arrival::chosen]
@@ -43,7 +43,7 @@ regsub -all -line {^\s*source\s.*\n} $text {} text
 dict for {clock reference} $references {
     lassign $reference pin means
     set note "# $clock budgets count from $pin, the register nearest the mean arrival of $clock\n"
-    append note "# at the registers of the release layout: [join [lmap corner $corners mean $means { format "%s ps %s" $mean $corner }] {, }].\n"
+    append note "# at the registers of the delivered layout: [join [lmap corner $corners mean $means { format "%s ps %s" $mean $corner }] {, }].\n"
     set words "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
     set count [regsub -all -line "^(\\s*set \\S+ )\\\[at_mean_arrival $clock\\\]\\s*$" $text "$note\\1$words" text]
     if {$count == 0} {
