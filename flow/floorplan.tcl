@@ -79,6 +79,20 @@ foreach a $check_a b $check_b k {0 1} {
     place_pair $a $b $x 0.0 $south_channel R180 MX
 }
 
+# The foot of each check pair's channel draws its current through the grid's narrowest path,
+# so the placer keeps cells out of it.
+set channel_foot 20.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach a $check_a b $check_b {
+    set a_box [[[ord::get_db_block] findInst $a] getBBox]
+    set b_box [[[ord::get_db_block] findInst $b] getBBox]
+    set west [expr {min([$a_box xMax], [$b_box xMax])}]
+    set east [expr {max([$a_box xMin], [$b_box xMin])}]
+    set foot [odb::dbBlockage_create [ord::get_db_block] [expr {$west + round($halo * $dbu)}] 0 \
+        [expr {$east - round($halo * $dbu)}] [expr {round($channel_foot * $dbu)}]]
+    $foot setSoft
+}
+
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
         error "macro [$inst getName] was not placed by the floorplan"
