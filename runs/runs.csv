@@ -31,3 +31,5 @@ r29,2943005,100258,339.984 x 315.63,signoff --only power and ir on the release l
 r30,2943005,100258,339.984 x 315.63,signoff --only power ir drc grid routing on the joined macro edges at the VDD bump offset (29.6; 10.0) (drop 1.82% VDD and 1.83% VSS; stale ir pending row),,,,,0 (deck),21791,13.3,r30_feed_offset.rst
 r31,2943005,100258,339.984 x 315.63,release 1.1: make signoff --record from a clean checkout at 32bfe0d alone (139 min; SIGNOFF PASS; drop 1.82% VDD and 1.83% VSS; power 193.68 mW),7.6,0.0,6.4,0,0 (deck),21791,13.3,r31_release_signoff.rst
 r32,2943005,100258,339.984 x 315.63,signoff --release on release 1.1 at 1bd6132 from a clean checkout alone (flow 10 min + 104 min; SIGNOFF PASS 29 passed; record 18 of 18 against r31),7.6,0.0,6.4,0,0 (deck),21791,13.3,r32_release_bars.rst
+r33,"76b3734 (mended, status taken at park end)",102425,339.984 x 315.63,routed; signoff --only timing passed (first record start at 88243c0 stopped on the lock),6.9,0.0,7.2,0,0 (router),,,r33_mended_rtl_trial.rst
+r34,ac110df (mended),101196,339.984 x 315.63,"make signoff --record from a clean checkout, stopped after ir failed (2.13% VDD, 2.07% VSS at the A1-B1 channel foot); flow figures",8.5,0.0,7.4,0,"0 (router), drc passed",,13.4,r34_record_drop_over.rst
