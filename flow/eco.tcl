@@ -49,6 +49,19 @@ dict for {leaf clock_pins} $leaves {
 }
 puts "eco: $skewed clock pins on [dict size $leaves] leaves behind a skew buffer"
 
+# RESET PIN HOLD IN SHIFT MODE
+# In shift mode the reset pins are timed as shift inputs with a hold budget of 0, and the
+# functional constraints that the repair reads leave them no hold check. The first stage of the
+# core reset synchronizer sits on a late leaf of the tree: in run r35 rst_n missed hold at its D
+# pin by 26.7 ps at SS and 14.1 ps at FF in shift mode. Three BUFx2 ahead of the pin add about
+# 50 ps at SS; the pin's functional bound (678 ps from the port) keeps over 500 ps.
+set reset_first_stage [get_pins {u_reset_core.stages[0]$_DFF_P_/D}]
+foreach step {1 2 3} {
+    insert_buffer -load_pins $reset_first_stage -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name eco_reset_hold -net_name eco_reset_hold
+}
+puts "eco: 3 delay buffers ahead of u_reset_core.stages\[0\]/D"
+
 if {[info exists ::env(REPAIR_TIMING_HOOK)]} {
     source $::env(REPAIR_TIMING_HOOK)
 }
