@@ -336,6 +336,18 @@ written by ``scripts/ir_summary.py`` from the command's
 square, dark blue for none (and the macros, which have no cell pins), olive
 at 1%, red at 2% and white above.
 
+The foot of each check pair's channel is the grid's weakest place for the
+cells, because it is joined to the rest of the grid only through the
+channel's own straps. The mended RTL put about 16% more cells into the
+channel between check memories A1 and B1 (5,010 against 4,313), 1,505 of
+them in its lowest 20 um, and sign-off read 2.13% (VDD) and 2.07% (VSS)
+there (run r34). The floorplan therefore lays a soft placement blockage over
+the lowest 20 um of both check pairs' channels, which keeps the global
+placer out of it; the detailed placer may still put a cell there. In run
+r35, 140 cells stand in that foot, and ``make ir`` on r35's sign-off power
+report reads 1.83% (VDD, 12.8 mV, a clock buffer in the band) and 1.55%
+(VSS, 10.9 mV, in the VC row) at the worst nodes.
+
 Scan chains
 -----------
 
@@ -450,8 +462,8 @@ Routing
 - The ECO stage (``flow/eco.tcl``) repairs the routed design on extracted
   wires. The queue counters of the output stage (``u_output.queue_used``)
   take ``out_status_ready`` through a long path against the framer's
-  340 ps budget (14 cells in run r19, 9 in r34) and missed setup by 4.1 ps in the sign-off timer (2.1 ps in the
-  router's) after routing in run r19. Their clock pins get a BUFx4f of their
+  340 ps budget (14 cells in run r19, 9 in r34) and missed setup by 4.1 ps
+  in the sign-off timer (2.1 ps in the router's) after routing in run r19. Their clock pins get a BUFx4f of their
   own, which took them from 6 ps to 29 ps after the mean arrival in run r22,
   inside the 30 ps that the clock check allows a port's registers (a BUFx2
   took them to 33 ps). Setup is then repaired with 8 ps of margin, since the
@@ -459,6 +471,11 @@ Routing
   and hold with 1 ps. Every net whose pins changed or whose cells moved is
   routed again (1,058 nets in run r23, where the counters ended 25.3 ps
   after the mean).
+- The reset pins are timed as shift inputs in shift mode with a hold budget
+  of 0, which the functional constraints that the repair reads do not
+  check. The ECO stage puts three BUFx2 (about 50 ps at SS) ahead of the D
+  pin of the core reset synchronizer's first stage, which sits on a late
+  leaf of the tree and missed that hold by 26.7 ps at SS in run r35.
 - The final stage fills every gap in the rows with filler cells of the
   flavour beside it, and runs the router's design rule check and the antenna
   check once more.
