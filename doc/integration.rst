@@ -9,11 +9,12 @@ what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
 The views and figures are those of the layout that the sign-off record run
-r34 built from a clean checkout of commit ac110df. Its sign-off verdict is
-given in the README. Release 1.1 is the last release. Since then the RTL
-has changed in the status queue, the decided status, the pressure stop and
-the pressure count, and both modes' constraints reserve a skew window
-between the two clocks. Sections Power and Static drop and the
+r35 built from a clean checkout of commit 8c17283. It has the RTL and
+constraints of run r34, and its floorplan keeps the placer out of the foot of
+each check pair's channel. Its sign-off verdict is given in the README.
+Release 1.1 is the last release. Since then the RTL has changed in the
+status queue, the decided status, the pressure stop and the pressure count,
+and both modes' constraints reserve a skew window between the two clocks. Sections Power and Static drop and the
 bump lattice still give the figures of the release 1.1 layout.
 
 Clocks
@@ -35,8 +36,8 @@ south down the channel of the middle lane group to a trunk buffer (BUFx24)
 at the top of the band, 3 um below the APP row, and the tree spreads from
 there (floorplan notes, section Clock tree). ``axi_clk`` runs down the same
 channel. Two delay buffers (BUFx4) ahead of its trunk buffer bring its mean
-arrival to within 10 ps of that of ``clk`` at the slow corner (2.1 ps early
-at SS and 3.2 ps late at FF). The 542 clock gates (535 on ``clk``, 7 on
+arrival to within 10 ps of that of ``clk`` at the slow corner (3.3 ps late
+at SS and 7.3 ps late at FF). The 542 clock gates (535 on ``clk``, 7 on
 ``axi_clk``) are sinks of the tree.
 
 AXI clock
@@ -68,18 +69,19 @@ early and its late arrival; a range runs from the earliest early to the
 latest late arrival.
 
 ==================================  ===================  ===================
-figure (run r34)                    SS                   FF
+figure (run r35)                    SS                   FF
 ==================================  ===================  ===================
-``clk``, mean at the registers      306.6 ps             194.4 ps
-``clk``, registers                  268.2 to 355.9 ps    168.4 to 226.7 ps
-``clk``, SRAM clock pins            260.0 to 333.3 ps    168.0 to 216.1 ps
-``axi_clk``, mean at the registers  304.4 ps             197.6 ps
-``axi_clk``, registers              279.2 to 331.1 ps    181.3 to 214.1 ps
+``clk``, mean at the registers      301.9 ps             191.1 ps
+``clk``, registers                  261.7 to 351.6 ps    164.6 to 225.3 ps
+``clk``, SRAM clock pins            265.7 to 322.5 ps    162.5 to 205.4 ps
+``axi_clk``, mean at the registers  305.2 ps             198.4 ps
+``axi_clk``, registers              280.3 to 332.2 ps    182.1 to 214.5 ps
 ==================================  ===================  ===================
 
-The latest arrival at the slow corner (355.9 ps, at a register of lane 36)
-is 24.1 ps inside the limit. The timing models carry the built tree, so the
-top's timer sees these delays in the models' arcs.
+The latest arrival at the slow corner (351.6 ps, at the output queue counter
+``u_output.queue_used[0]`` behind its own clock buffer) is 28.4 ps inside
+the limit. The timing models carry the built tree, so the top's timer sees
+these delays in the models' arcs.
 
 Shift mode
 ~~~~~~~~~~
@@ -159,32 +161,32 @@ ports                             clock        mode      edge   external  block'
 The reset pins and the scan controls have no budget (sections Resets and
 Scan). The functional ports keep their budgets in shift mode.
 
-Every functional port path of the r34 layout meets its budget at SS, TT and
+Every functional port path of the r35 layout meets its budget at SS, TT and
 FF, timed in OpenSTA on the hand-off netlist with each corner's SPEF and the
-delivered functional SDC. The least setup slack of a port path is +11.2 ps
-(``llr_valid`` at SS) and the least hold slack +10.5 ps
-(``s_axi_awaddr[10]`` at FF).
+delivered functional SDC. The least setup slack of a port path is +9.7 ps
+(``out_ready`` at SS) and the least hold slack +12.6 ps (``s_axi_rready``
+at FF).
 
 The registers behind the ports stand within 30 ps of their clock's mean
 arrival at both corners, which the flow checks. The worst of each interface
-on the r34 layout, with a positive offset for a register clocked after the
+on the r35 layout, with a positive offset for a register clocked after the
 mean:
 
 ===========  ========  ======  ======================================================  ====================
 ports        offset    corner  register                                                port
 ===========  ========  ======  ======================================================  ====================
-``llr_*``    +15.2 ps  FF      ``u_frontend.set_threshold[0]``                         ``llr_burst_start``
-``out_*``    +18.0 ps  SS      ``u_output.queue_used[4]``                              ``out_status_ready``
-``s_axi_*``  -3.7 ps   SS      ``u_axi.w_held``                                        ``s_axi_wvalid``
-``scan_*``   +18.3 ps  SS      ``u_core.gen_lane[88].u_lane.gen_slot[0].sign_done_n``  ``scan_in[12]``
+``llr_*``    -13.7 ps  SS      ``u_frontend.in_data[35]``                              ``llr_data[35]``
+``out_*``    +22.7 ps  SS      ``u_output.queue_used[0]``                              ``out_status_ready``
+``s_axi_*``  +5.5 ps   SS      ``u_axi.s_axi_rdata[16]``                               ``s_axi_araddr[10]``
+``scan_*``   +18.2 ps  SS      ``u_core.gen_lane[38].u_lane.app_out[2]``               ``scan_in[2]``
 ===========  ========  ======  ======================================================  ====================
 
 The ``out_*`` figure is that of the output queue counters, whose clock pins
 the ECO stage puts behind a buffer of their own, because
 ``out_status_ready`` reaches them late in the cycle (floorplan notes,
-section Routing). On r34 its worst path to them passes nine cells (the
-input buffer, seven gates and a hold buffer) and keeps 20.9 ps of setup
-slack at SS, on ``queue_used[4]``.
+section Routing). On r35 its worst path to them passes ten cells (a hold
+buffer, the input buffer and eight gates) and keeps 12.8 ps of setup slack
+at SS, on ``queue_used[4]``.
 
 Every signal pin stands where release 1.1 placed it. The floorplan places
 each pin from the committed pin list (``flow/pins.tsv``), which holds their
@@ -291,7 +293,7 @@ Scan
 ----
 
 The block is full scan. Every flop is a scan flop (SDFH), 32,954 of them in
-the r34 layout, of which 32,743 are on ``clk`` and 211 on ``axi_clk``. The
+the r35 layout, of which 32,743 are on ``clk`` and 211 on ``axi_clk``. The
 layout stitches them into 16 chains of near-equal length, which start and
 end near the scan pins in the middle of the north edge. The clock gates are
 held open by ``scan_en``.
@@ -305,7 +307,7 @@ port           dir    width  shift                                  function
 ``scan_out``   out    16     chain outputs                          follows the last flop
 =============  =====  =====  =====================================  ===========
 
-The lengths below are those of the r34 layout, from the floorplan check and
+The lengths below are those of the r35 layout, from the floorplan check and
 the chain order that the stitch wrote. Every chain is stitched again along
 the clock tree after the tree is built (floorplan notes, section Scan
 chains), which keeps each chain's flops and changes their order. The chip's
@@ -336,11 +338,14 @@ In shift the chip's test logic holds ``scan_en`` and ``scan_mode`` at 1 and
 drives both clocks as in section Clocks. It drives ``scan_in`` and reads
 ``scan_out`` within the budgets of section Port timing, and the reset pins
 within the same 2 ns budget, since ``scan_mode`` takes their synchronisers
-out of the path. With that budget shift mode meets setup (+2,164.9 ps at
-SS) and hold (+7.4 ps at FF) on the r34 layout, timed in OpenSTA on the
-hand-off netlist with each corner's SPEF and the delivered shift SDC. The
-scan shift simulation (``make scan-sim``) passes through all 16 chains on
-the r34 routed netlist.
+out of the path. The r35 layout was timed in shift mode in OpenSTA on the
+hand-off netlist with each corner's SPEF and the delivered shift SDC. With
+that budget setup is met (+2,164.6 ps at SS). Hold is met on every path but
+one (+7.3 ps at FF on a scan path): the path from ``rst_n`` to the data pin
+of the first synchronizer stage (``u_reset_core.stages[0]``) misses by
+22.0 ps at SS and 12.3 ps at FF. In that check the stage's clock arrives
+52 ps after the reference register's at SS. The scan shift simulation
+(``make scan-sim``) passes through all 16 chains on the r35 routed netlist.
 
 Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their
 changes are not timed and the delay of their nets inside the block is not
@@ -385,22 +390,22 @@ clock pin, the register nearest the clock's mean arrival at the block's
 registers, where the project's constraints compute that mean arrival on
 whatever layout they are read with. The file gives the pin's mean arrival in
 a comment and propagates the clocks. Each mode's constraints choose their
-own references, so the two files name different pins. On the r34 layout
+own references, so the two files name different pins. On the r35 layout
 they are:
 
-=====  ===========  ====================================================================  =======  =======  =======
-mode   clock        reference pin                                                         SS       TT       FF
-=====  ===========  ====================================================================  =======  =======  =======
-func   ``clk``      ``u_assembler.gen_buffer[1].gen_slot[0].odd_llrs[25]$_DFF_P_/CLK``    306.5    234.9    194.4
-func   ``axi_clk``  ``u_axi.delim_lo[17]$_SDFF_PP1_/CLK``                                 304.3    236.8    197.6
-shift  ``clk``      ``u_core.u_app.data_stage10_n[224]$_DFF_P_/CLK``                      309.8    236.8    195.4
-shift  ``axi_clk``  ``u_axi.s_axi_arready$_SDFF_PP0_/CLK``                                302.8    235.8    196.7
-=====  ===========  ====================================================================  =======  =======  =======
+=====  ===========  ========================================================================  =======  =======  =======
+mode   clock        reference pin                                                             SS       TT       FF
+=====  ===========  ========================================================================  =======  =======  =======
+func   ``clk``      ``u_core.gen_lane[122].u_lane.gen_slot[0].sign_used_n[2]$_DFF_P_/CLK``    301.8    231.0    191.0
+func   ``axi_clk``  ``u_axi.write_index[3]$_DFF_P_/CLK``                                      305.1    237.6    198.4
+shift  ``clk``      ``u_core.u_app.rd_word_n[144]$_DFF_P_/CLK``                               302.0    230.4    189.9
+shift  ``axi_clk``  ``u_axi.w_held$_SDFF_PP0_/CLK``                                           303.9    236.9    197.5
+=====  ===========  ========================================================================  =======  =======  =======
 
 The last three columns give the clock's mean arrival at the registers in
 ps, as each file's comment states it. ``make view-checks`` reads both files
 in OpenSTA with no sign-off setup on the path, and fails on any error or
-warning. On the r34 views both read alone with the two clocks and no
+warning. On the r35 views both read alone with the two clocks and no
 fault.
 
 Each corner's session also extracts the routed wires and writes the SPEF
@@ -449,11 +454,11 @@ The tolerance is 2 ps. It is derived as follows:
 - Rounding. The model gives two decimals, 0.005 ps, or 0.01 ps once derated.
 - Timers. The models are written by the router's timer and the flat figures
   come from OpenSTA, with the same Liberty, netlist and SPEF. On the worst
-  port path of r34 at SS (``llr_valid`` to ``u_frontend.set_pattern[31]``)
-  they agree to about 0.1 ps: the data takes 313.17 and 313.06 ps from the
-  port, the capture clock arrives at 284.22 and 284.17 ps, and setup is
-  16.91 and 16.90 ps. Clock-to-output agrees to within 1.02 ps at SS and
-  0.66 ps at FF.
+  port path of the r34 layout at SS (``llr_valid`` to
+  ``u_frontend.set_pattern[31]``) they agree to about 0.1 ps: the data
+  takes 313.17 and 313.06 ps from the port, the capture clock arrives at
+  284.22 and 284.17 ps, and setup is 16.91 and 16.90 ps. On the same layout
+  clock-to-output agrees to within 1.02 ps at SS and 0.66 ps at FF.
 
 These add up to about 1.2 ps. We round up to 2 ps, a quarter of the hold
 uncertainty, so that an error the check lets pass is covered by the
@@ -466,33 +471,35 @@ hide a miss, and the two timers differ by more than 2 ps on a few gates (see
 below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
 that the model never takes more than that of the top's margin.
 
-On the r34 layout the check compared 1,208 arcs at each corner and found no
-fault. ``make views view-checks`` took 13 minutes on 4 threads.
+On the r35 layout the check compared 1,208 arcs at each corner and found no
+fault. ``make views view-checks`` took 13 minutes, with the views written
+on 8 threads and the checks run on 4.
 
 ======  ==========================  ===========================  ======
 corner  worst difference            arc                          faults
 ======  ==========================  ===========================  ======
-SS      +10.45 ps (115.09, 104.64)  ``s_axi_araddr[5]`` hold     0
-FF      +6.83 ps (96.82, 89.99)     ``s_axi_araddr[5]`` hold     0
+SS      +6.38 ps (-14.24, -20.62)   ``out_ready`` setup          0
+FF      +4.66 ps (103.79, 99.13)    ``s_axi_araddr[5]`` hold     0
 ======  ==========================  ===========================  ======
 
 Both worst arcs are pessimistic. With one tolerance of 2 ps both ways the
-check fails 13 arcs of r34 at SS and 11 at FF, every one of them
-pessimistic and on ``s_axi_araddr``, ``out_ready`` or ``out_status_ready``.
-In run r15 such a gap was traced to a single gate: the router's timer gave
+check fails 7 arcs of r35 at SS and 11 at FF, every one of them
+pessimistic. They are on ``out_ready`` and ``out_status_ready`` at both
+corners, on ``s_axi_araddr`` at FF and on the hold arc of ``llr_valid`` at
+SS. In run r15 such a gap was traced to a single gate: the router's timer gave
 the AO332x1 gate ``_110841_`` 114.91 ps where OpenSTA gave 104.62 ps, at
-the same input slew (98.6 ps) and load (9.77 fF). A copy of the r34 SS
+the same input slew (98.6 ps) and load (9.77 fF). A copy of the r35 SS
 model with the setup arc of ``llr_valid`` lowered by 5 ps fails as it
 should::
 
-   FAIL llr_valid setup clk rise rise max: model 30.82 ps, flat 35.75 ps, difference -4.93 ps
+   FAIL llr_valid setup clk rise rise max: model 25.81 ps, flat 30.79 ps, difference -4.98 ps
 
 The LEF abstract is compared with the final DEF and the technology LEF by
 ``scripts/check_abstract.py``. It checks the outline size and origin, each
 signal pin's name, direction, layer, edge and exact shape against the DEF's
 ``PINS``, that ``VDD`` and ``VSS`` are pins carrying every M9 strap of their
 net, and that the obstructions cover the whole outline, apart from the pins,
-on every routing layer that the signal nets use. On the r34 layout it
+on every routing layer that the signal nets use. On the r35 layout it
 passes: the LEF has the 315 signal pins as placed, and ``VDD`` and ``VSS``
 carry all 63 of their M9 straps each. A copy with ``llr_valid`` moved by
 1 um fails::
