@@ -8,14 +8,17 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
-The views and figures are those of the layout that the sign-off record run
-r35 built from a clean checkout of commit 8c17283. It has the RTL and
-constraints of run r34, and its floorplan keeps the placer out of the foot of
-each check pair's channel. Its sign-off verdict is given in the README.
-Release 1.1 is the last release. Since then the RTL has changed in the
-status queue, the decided status, the pressure stop and the pressure count,
-and both modes' constraints reserve a skew window between the two clocks. Sections Power and Static drop and the
-bump lattice still give the figures of the release 1.1 layout.
+The views and figures are those of the layout that run r35 built from a
+clean checkout of commit 8c17283, with the floorplan keeping the placer out
+of the foot of each check pair's channel. The current layout, which the
+sign-off record run r36 builds from commit 3a014eb, is r35's with three
+delay buffers that the ECO stage adds ahead of the core reset synchronizer
+(section Scan); its verdict is given in the README. Release 1.1 is the last
+release. Since then the RTL has changed in the status queue, the decided
+status, the pressure stop and the pressure count, and both modes'
+constraints reserve a skew window between the two clocks. Sections Power and
+Static drop and the bump lattice still give the figures of the release 1.1
+layout.
 
 Clocks
 ------
@@ -343,8 +346,9 @@ hand-off netlist with each corner's SPEF and the delivered shift SDC. With
 that budget setup is met (+2,164.6 ps at SS). Hold is met on every path but
 one (+7.3 ps at FF on a scan path): the path from ``rst_n`` to the data pin
 of the first synchronizer stage (``u_reset_core.stages[0]``) misses by
-22.0 ps at SS and 12.3 ps at FF. In that check the stage's clock arrives
-52 ps after the reference register's at SS. The scan shift simulation
+22.0 ps at SS and 12.3 ps at FF, and by 26.7 and 14.1 ps in the sign-off
+timer, because the stage's clock arrives late. The ECO stage therefore puts
+three BUFx2, about 50 ps at SS, ahead of that pin in the current layout. The scan shift simulation
 (``make scan-sim``) passes through all 16 chains on the r35 routed netlist.
 
 Both constraint sets hold ``scan_en`` and ``scan_mode`` constant, so their
