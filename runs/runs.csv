@@ -33,3 +33,5 @@ r31,2943005,100258,339.984 x 315.63,release 1.1: make signoff --record from a cl
 r32,2943005,100258,339.984 x 315.63,signoff --release on release 1.1 at 1bd6132 from a clean checkout alone (flow 10 min + 104 min; SIGNOFF PASS 29 passed; record 18 of 18 against r31),7.6,0.0,6.4,0,0 (deck),21791,13.3,r32_release_bars.rst
 r33,"76b3734 (mended, status taken at park end)",102425,339.984 x 315.63,routed; signoff --only timing passed (first record start at 88243c0 stopped on the lock),6.9,0.0,7.2,0,0 (router),,,r33_mended_rtl_trial.rst
 r34,ac110df (mended),101196,339.984 x 315.63,"make signoff --record from a clean checkout, stopped after ir failed (2.13% VDD, 2.07% VSS at the A1-B1 channel foot); flow figures",8.5,0.0,7.4,0,"0 (router), drc passed",,13.4,r34_record_drop_over.rst
+r35,8c17283 (mended),101178,339.984 x 315.63,"make signoff --record from a clean checkout, stopped after its shift timing showed rst_n to the reset synchronizer missing hold (-26.7 ps SS, -14.1 ps FF); flow figures",8.6,0.0,7.1,0,0 (router),,15.8,r35_record_reset_hold.rst
+r36,3a014eb (mended),101178,339.984 x 315.63,current layout: make signoff --record from a clean checkout (7 + 92 min; SIGNOFF PASS 28 passed; drop 1.79% VDD and 1.45% VSS; power 192.11 mW),10.3,0.0,6.8,0,0 (deck),22241,15.8,r36_record.rst
