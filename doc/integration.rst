@@ -17,8 +17,7 @@ delay buffers that the ECO stage adds ahead of the core reset synchronizer
 release. Since then the RTL has changed in the status queue, the decided
 status, the pressure stop and the pressure count, and both modes'
 constraints reserve a skew window between the two clocks. Sections Power and
-Static drop and the bump lattice still give the figures of the release 1.1
-layout.
+Static drop and the bump lattice give the figures of r36.
 
 Clocks
 ------
@@ -208,21 +207,19 @@ is not a pin.
 Workload power
 ~~~~~~~~~~~~~~
 
-The figures below come from the sign-off power check of run r29, on the
-routed netlist with the activity of the testbench's sustained workload. The
-layout of release 1.1 has the same cells and signal wiring as that of
-release 1.0 (only the supply grid's M8-M9 arrays at the macro edges
-differ), and run r30 read the same power on it. The figures are estimates,
-because the SRAMs have an abstract model with typical timing only.
+The figures below come from the sign-off power check of run r36, on the
+routed netlist of the current layout with the activity of the testbench's
+sustained workload. The figures are estimates, because the SRAMs have an
+abstract model with typical timing only.
 
 =========================================  ===========
-figure (runs r29 and r30)                  TT, 0.7 V
+figure (run r36)                           TT, 0.7 V
 =========================================  ===========
-workload power                             193.7 mW
+workload power                             192.1 mW
 of it in the 18 SRAMs                      85.1 mW
-of it in the clock network                 13.8 mW
+of it in the clock network                 13.5 mW
 leakage                                    2.7 mW
-current per rail                           277 mA
+current per rail                           274 mA
 =========================================  ===========
 
 Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
@@ -272,25 +269,20 @@ release 1.1 layout on the workload power (each rail's worst node):
 (44.99, 32.82), first plan      4.27%, NW 64x256 SRAM   4.27%, NE 64x256 SRAM
 ==============================  ======================  ======================
 
-Sign-off judged the requirement in run r30, on the release 1.1 layout and
-the workload power:
-
-===========  ===================  ===================  ============
-rail         worst SRAM           worst node           median cell
-===========  ===================  ===================  ============
-``VDD``      8.2 mV, 1.17%        12.7 mV, 1.82%       2.9 mV
-``VSS``      9.8 mV, 1.40%        12.8 mV, 1.83%       3.1 mV
-===========  ===================  ===================  ============
-
-The worst nodes of both rails lie in the pin channel between check memories
-A1 and B1 at the south edge; the worst SRAMs are VC B0 (``VDD``) and VC B1
-(``VSS``). At the first plan's offset the same layout reads 4.27% on each
+Sign-off judged the requirement in run r36, on the current layout and the
+workload power: 1.79% on ``VDD`` (12.5 mV, at a clock buffer in the band
+between the APP macros) and 1.45% on ``VSS`` (10.1 mV, at the foot of the
+channel between check memories A1 and B1). The flow's analysis on the same
+power report reads 1.83% and 1.55%, with the worst SRAMs at 1.17% (VC B0,
+``VDD``) and 1.41% (VC B1, ``VSS``). The offsets in the table above were
+analysed on the release 1.1 layout and have not been analysed again. At the first plan's offset the same layout reads 4.27% on each
 rail, at the north corner SRAMs (run r29 measured 4.25% and 4.27% on the
 release 1.0 layout there).
 
 The chip's own drop, from its bumps down to those M9 straps, adds to the
-block's and is the chip's to budget. The block uses 12.8 mV of the 14 mV,
-so 1.2 mV a rail is left for the chip's grid at this offset.
+block's and is the chip's to budget. The block uses 12.5 mV of the 14 mV in
+sign-off (12.8 mV in the flow's analysis), so about 1.2 mV a rail is left
+for the chip's grid at this offset.
 
 Scan
 ----
