@@ -122,12 +122,17 @@ bits     field          meaning
 Dropped and truncated codewords have row_groups, iterations and pass at 0.
 A pressure-stopped codeword has pass 0. Every codeword that was started
 after its burst's delimiter has a sequence number and exactly one status
-word. Data beats and status words are each in sequence order. The framer
-may take the data of codeword n only after the status word of codeword
-n + 3, or take status word n only after all data beats of a later codeword
-(a dropped or truncated codeword has none), and the block never stalls.
-Waiting for the status word of n + 4 before taking the data of n can stall
-it.
+word, except a drop beyond the run limit (section Where requests meet).
+Data beats and status words are each in sequence order. The framer may
+take the data of codeword n only after the status word of codeword n + 3,
+or take status word n only after the data beats of codeword n, taking a
+status word that shows dropped or truncated without waiting, and the block
+never stalls. Waiting for the status word of n + 4 before taking the data
+of n can stall it. A framer that holds a status word for the data of a
+later codeword can stall the block, because while status word n waits,
+codewords after n + 13 may be dropped and carry no data. Under the first
+order, the data of the last three codewords before a pause in the input
+waits until later codewords arrive.
 
 Where requests meet
 -------------------
@@ -145,7 +150,7 @@ burst start while a burst is open           the open burst ends before the start
 both slots finish together                  output order is by sequence, whatever the finishing order
 framer holds ``out_ready`` low              parked results wait, then slots wait, then the input buffer fills; status words are still sent up to the fourth decoded codeword from the oldest one whose data is not taken, so status runs up to 3 codewords ahead of data
 framer holds ``out_status_ready`` low       status words wait; the data channel still runs ahead, as codewords n + 1 to n + 13 start normally while status word n waits, and later ones may be dropped
-input buffer full                           the arriving codeword is dropped whole and gets a status word
+input buffer full                           the arriving codeword is dropped whole and gets a status word, except beyond the run limit below
 ==========================================  ===============================================================
 
 The queue of status words holds a run of consecutive dropped codewords as one
