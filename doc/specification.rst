@@ -377,7 +377,9 @@ word. A shorter remainder is padding and is ignored.
 
 A codeword whose next word finds the input buffer full is dropped whole:
 its words already written are given back, the rest of its beats are
-ignored, and it gets a status word with the dropped flag.
+ignored, and it gets a status word with the dropped flag, except beyond
+the status queue's run limit (interface specification, section Where
+requests meet).
 
 Input buffer writes
 ~~~~~~~~~~~~~~~~~~~
