@@ -104,6 +104,7 @@ module layer_scheduler
 
   localparam int WORDS = 2 * COLUMNS;          // 138 APP words a slot
   localparam logic [4:0] LAST_GROUP = 5'(ROW_GROUPS - 1);
+  localparam logic [8:0] BEHIND_FILL = 9'd192;  // stop fill while a park area waits behind the older codeword
 
   // slot states
   localparam logic [2:0] FREE = 3'd0;
@@ -858,6 +859,7 @@ module layer_scheduler
   logic older;
   logic [1:0] eligible;
   logic [1:0] blocked;
+  logic [8:0] stop_fill;
 
   assign older = !younger;
 
@@ -869,7 +871,10 @@ module layer_scheduler
     assign blocked[s] = state[s] == PARK_WAIT && parked_behind[s];
   end
 
-  assign pressure_raise = armed && cw_waiting && ib_fill >= {1'b0, fill_mark} && eligible[older] && (eligible[younger] || blocked[younger]);
+  // A park area behind the older codeword frees only after that codeword's park, its data,
+  // the parked codeword's data and the younger slot's own park, so the stop comes sooner.
+  assign stop_fill = (parked_behind[younger] && {1'b0, fill_mark} > BEHIND_FILL) ? BEHIND_FILL : {1'b0, fill_mark};
+  assign pressure_raise = armed && cw_waiting && ib_fill >= stop_fill && eligible[older] && (eligible[younger] || blocked[younger]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
