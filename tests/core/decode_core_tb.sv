@@ -7,7 +7,7 @@ module decode_core_tb;
   localparam int PARK_WORDS = 19;
   localparam int CRC_WORDS = 10;
   localparam int BLOCK = 1 + APP_WORDS + PARK_WORDS + CRC_WORDS;
-  localparam int CASES = 7;
+  localparam int CASES = 19;
   localparam int TIMEOUT = 200000;
 
   // case blocks of the vector file
@@ -18,10 +18,15 @@ module decode_core_tb;
   localparam int PRESSURE = 4;
   localparam int CONVERGING_C = 5;
   localparam int STUCK = 6;
+  localparam int LINE_FULL = 7;               // nine of profile 0
+  localparam int LINE_PROFILE_3 = 16;
+  localparam int LINE_PROFILE_5 = 17;
+  localparam int LINE_PROFILE_7 = 18;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
   logic                phase;
+  logic [7:0]          fill_mark = 8'd200;
   logic [1:0]          slot_free;
   logic                load_start = 1'b0;
   logic                load_slot = 1'b0;
@@ -51,7 +56,7 @@ module decode_core_tb;
     .rst                 (rst),
     .scan_en             (1'b0),
     .phase               (phase),
-    .fill_mark           (8'd200),
+    .fill_mark           (fill_mark),
     .slot_free           (slot_free),
     .load_start          (load_start),
     .load_slot           (load_slot),
@@ -97,6 +102,8 @@ module decode_core_tb;
     for (int s = 0; s < 2; s++) begin
       if (!rst && dut.u_scheduler.pressure_stop[s] && !stop_seen[s]) begin
         raised <= raised + 1;
+        $display("pressure stop of slot %0d at cycle %0d after %0d row groups", s, cycles,
+                 dut.u_scheduler.row_groups[s]);
       end
     end
     if (cycles > TIMEOUT) begin
@@ -242,7 +249,22 @@ module decode_core_tb;
     end
   endtask
 
-  task automatic read_park(input logic slot, input int words, output logic [WORD_BITS-1:0] park [PARK_WORDS]);
+  // With paced set, park words are read as the output formatter reads them with out_ready
+  // held high: the request a cycle after the result shows, 12 beats of 64 bits a word, and
+  // the park area released two cycles after the last word arrives, while its beats go out.
+  localparam int BEATS_PER_WORD = 12;
+
+  bit paced = 1'b0;
+
+  task automatic read_park(input logic slot, input logic [2:0] profile, output logic [WORD_BITS-1:0] park [PARK_WORDS]);
+    int words;
+    int beats;
+    int word_beats;
+    words = int'(profile_park_words(profile));
+    beats = int'(profile_beats(profile));
+    if (paced) begin
+      @(negedge clk);
+    end
     for (int p = 0; p < words; p++) begin
       park_rd_req = 1'b1;
       park_rd_slot = slot;
@@ -258,6 +280,18 @@ module decode_core_tb;
         errors++;
       end
       park[p] = park_rd_data;
+
+      if (paced) begin
+        word_beats = (beats > BEATS_PER_WORD) ? BEATS_PER_WORD : beats;
+        beats -= word_beats;
+        if (p == words - 1) begin
+          repeat (2) @(negedge clk);
+          release_slot(slot);
+          repeat (word_beats - 2) @(negedge clk);
+        end else begin
+          repeat (word_beats + 1) @(negedge clk);
+        end
+      end
     end
   endtask
 
@@ -289,7 +323,7 @@ module decode_core_tb;
     wait_result(slot);
     status = slot ? result_status1 : result_status0;
     words = int'(profile_park_words(header(index)[2:0]));
-    read_park(slot, words, park);
+    read_park(slot, header(index)[2:0], park);
     if (status !== expected_status(index)) begin
       $display("ERROR case %0d: status %08h, model %08h", index, status, expected_status(index));
       errors++;
@@ -302,7 +336,9 @@ module decode_core_tb;
     end
     $display("case %0d slot %0d: status %08h, %0d park words checked at cycle %0d", index, slot, status, words, cycles);
     count_status(status);
-    release_slot(slot);
+    if (!paced) begin
+      release_slot(slot);
+    end
   endtask
 
   // A pressure-stopped codeword against the model cut at the same row group.
@@ -317,7 +353,7 @@ module decode_core_tb;
     model = expected_status(index);
     groups = int'(status[7:0]);
     bytes = int'(profile_info_bits(header(index)[2:0])) / 8;
-    read_park(slot, int'(profile_park_words(header(index)[2:0])), park);
+    read_park(slot, header(index)[2:0], park);
     if (groups == 0 || status[17:16] != 2'b10 || status[11:8] != 4'((groups + 23) / 24) || status[31:20] != model[31:20] || status[15:12] != model[15:12]) begin
       $display("ERROR case %0d: pressure status %08h after %0d row groups", index, status, groups);
       errors++;
@@ -327,7 +363,9 @@ module decode_core_tb;
     end
     $display("case %0d slot %0d: pressure stop after %0d row groups, status %08h", index, slot, groups, status);
     count_status(status);
-    release_slot(slot);
+    if (!paced) begin
+      release_slot(slot);
+    end
   endtask
 
   function automatic void count_status(input logic [31:0] status);
@@ -391,6 +429,208 @@ module decode_core_tb;
     end
     raised = 0;
     flagged = 0;
+  endtask
+
+  // LINE-RATE MODEL
+  // Input buffer, loader and output formatter around the core for bursts of one codeword
+  // each at 8.434 LLRs a cycle, with credit in units of 1/295 LLR. Cycles count from the
+  // front end's payload output, which follows the LLR input by a fixed four cycles.
+  localparam int LINE_CODEWORDS = 13;
+  localparam int LINE_NOISE = 3;
+  localparam int RATE_STEP = 2488;
+  localparam int BEAT_STEP = 16 * 295;
+  localparam int GUARD_LLRS = 64;
+  localparam int DELIMITER_LLRS = 64;
+  localparam int BUFFER_WORDS = 256;
+
+  typedef struct {
+    int cycle;                                  // first cycle that shows the change
+    int fill;
+    int missing;                                // words a dropped codeword would hold
+  } fill_change_t;
+
+  int           line_cases [LINE_CODEWORDS];
+  bit           line_active = 1'b0;
+  int           line_credit;
+  int           line_burst = 0;
+  int           line_beat = 0;                  // input beat of the burst
+  int           line_column;
+  int           line_column_slot;
+  int           line_fill = 0;
+  int           line_missing = 0;
+  int           line_fill_peak = 0;
+  int           line_demand_peak = 0;
+  int           line_drops = 0;
+  int           line_allocated [LINE_CODEWORDS];
+  int           line_complete [LINE_CODEWORDS]; // first cycle it waits, -1 before
+  int           line_start [LINE_CODEWORDS];    // cycle of its load start, -1 before
+  bit           line_dropped [LINE_CODEWORDS];
+  logic         line_slot [LINE_CODEWORDS];
+  fill_change_t fill_changes [$];
+
+  // The delimiter ends at a different LLR position of the beat in every burst.
+  function automatic int preamble_llrs(input int burst);
+    return 256 + (5 * burst) % 16;
+  endfunction
+
+  always @(negedge clk) begin
+    if (line_active) begin
+      line_cycle();
+    end
+  end
+
+  function automatic void line_cycle();
+    logic [2:0] profile;
+    int         first;
+    int         waiting;
+
+    // buffer changes due now
+    for (int k = fill_changes.size() - 1; k >= 0; k--) begin
+      if (fill_changes[k].cycle <= cycles) begin
+        line_fill += fill_changes[k].fill;
+        line_missing += fill_changes[k].missing;
+        fill_changes.delete(k);
+      end
+    end
+
+    // input beat
+    line_credit += RATE_STEP;
+    if (line_burst < LINE_CODEWORDS && line_credit >= BEAT_STEP) begin
+      line_credit -= BEAT_STEP;
+      profile = header(line_cases[line_burst])[2:0];
+      first = (preamble_llrs(line_burst) + DELIMITER_LLRS - 1) / 16 + 1;
+      if (line_beat >= first) begin
+        payload_beat(line_burst, line_beat - first, profile);
+      end
+      line_beat++;
+      if (line_beat == first + int'(profile_length(profile)) / 16) begin
+        line_burst++;
+        line_beat = 0;
+        line_credit -= GUARD_LLRS * 295;
+      end
+    end
+
+    // buffer outputs
+    waiting = 0;
+    for (int n = 0; n < LINE_CODEWORDS; n++) begin
+      if (!line_dropped[n] && line_complete[n] >= 0 && line_complete[n] <= cycles
+          && !(line_start[n] >= 0 && line_start[n] <= cycles)) begin
+        waiting++;
+      end
+    end
+    ib_fill = 9'(line_fill);
+    cw_waiting = waiting != 0;
+    if (line_fill > line_fill_peak) begin
+      line_fill_peak = line_fill;
+    end
+    if (line_fill + line_missing > line_demand_peak) begin
+      line_demand_peak = line_fill + line_missing;
+    end
+  endfunction
+
+  // A column's two words are allocated at its first beat for column 1, else at the end of
+  // its low half, and show in the fill two cycles later. The drop on a full status queue
+  // is left out, because it holds at most a few codewords here.
+  function automatic void payload_beat(input int n, input int beat, input logic [2:0] profile);
+    int last_column;
+    int split;
+    int last_slot;
+    bit column_done;
+    bit allocate;
+    int complete;
+
+    if (beat == 0) begin
+      line_column = 1;
+      line_column_slot = 8;
+    end
+    last_column = int'(profile_columns(profile)) - 1;
+    split = int'(profile_info_bits(profile)) / 16 % 16;
+    last_slot = (line_column == last_column && split != 0) ? split - 1 : 15;
+    column_done = line_column_slot == last_slot;
+    allocate = beat == 0 || (line_column_slot < 8 && (line_column_slot == 7 || column_done));
+
+    // drop, with the words written so far given back
+    if (allocate && !line_dropped[n] && line_fill > BUFFER_WORDS - 2) begin
+      $display("ERROR codeword %0d dropped at cycle %0d: fill %0d words with %0d of its %0d written", n, cycles,
+               line_fill, line_allocated[n], int'(profile_buffer_words(profile)));
+      errors++;
+      line_drops++;
+      line_dropped[n] = 1'b1;
+      fill_changes.push_back('{cycle: cycles + 2, fill: -line_allocated[n], missing: line_allocated[n]});
+    end
+
+    if (allocate && line_dropped[n]) begin
+      fill_changes.push_back('{cycle: cycles + 2, fill: 0, missing: 2});
+    end else if (allocate) begin
+      fill_changes.push_back('{cycle: cycles + 2, fill: 2, missing: 0});
+      line_allocated[n] += 2;
+    end
+
+    // The last write of the codeword goes out on the second even cycle after its beat,
+    // and the codeword queue shows it three cycles after that.
+    if (beat == int'(profile_length(profile)) / 16 - 1) begin
+      complete = (phase ? cycles + 1 : cycles + 2) + 4;
+      if (line_dropped[n]) begin
+        fill_changes.push_back('{cycle: complete, fill: 0, missing: -int'(profile_buffer_words(profile))});
+      end else begin
+        line_complete[n] = complete;
+      end
+    end
+
+    if (column_done) begin
+      line_column = (line_column == last_column) ? INFO_COLUMNS : line_column + 1;
+      line_column_slot = 0;
+    end else begin
+      line_column_slot++;
+    end
+  endfunction
+
+  // Oldest complete codeword into a free slot, slot A first. The input buffer decides in
+  // this cycle and starts the load in the next. It reads a word on every odd cycle from
+  // the start, except the two of column 0, and each read shows in the fill a cycle later.
+  // The load task writes the words two to four cycles sooner than the buffer's read
+  // pipeline would, so the core starts each decode that much early.
+  task automatic line_loader();
+    for (int n = 0; n < LINE_CODEWORDS; n++) begin
+      logic slot;
+      int   reads_from;
+      int   words;
+      while (!line_dropped[n] && !(line_complete[n] >= 0 && line_complete[n] <= cycles && slot_free != 2'b00)) begin
+        @(negedge clk);
+      end
+      if (line_dropped[n]) begin
+        continue;
+      end
+
+      slot = !slot_free[0];
+      line_slot[n] = slot;
+      line_start[n] = cycles + 1;
+      reads_from = (phase ? cycles + 2 : cycles + 1) + 5;
+      words = int'(profile_buffer_words(header(line_cases[n])[2:0]));
+      for (int k = 0; k < words; k++) begin
+        fill_changes.push_back('{cycle: reads_from + 2 * k, fill: -1, missing: 0});
+      end
+      $display("codeword %0d: slot %0d loads at cycle %0d, fill %0d words", n, slot, line_start[n], line_fill);
+      @(negedge clk);
+      load(line_cases[n], slot);
+    end
+  endtask
+
+  // Results in codeword order, as the formatter sends them.
+  task automatic line_output();
+    for (int n = 0; n < LINE_CODEWORDS; n++) begin
+      while (!line_dropped[n] && line_start[n] < 0) begin
+        @(negedge clk);
+      end
+      if (line_dropped[n]) begin
+        continue;
+      end
+      if (n == LINE_NOISE) begin
+        check_pressure(line_cases[n], line_slot[n]);
+      end else begin
+        check_result(line_cases[n], line_slot[n]);
+      end
+    end
   endtask
 
   // TESTS
@@ -511,6 +751,33 @@ module decode_core_tb;
         check_result(CONVERGING_B, 1'b0);
         check_result(STUCK, 1'b1);
         expect_pressure(0, 0, "held");
+      end
+
+      // one-codeword bursts at line rate, the fourth never converging: its pressure stop
+      // must come early enough that no codeword behind it is dropped
+      "line_rate": begin
+        line_cases = '{LINE_FULL, LINE_FULL + 1, LINE_FULL + 2, STUCK, LINE_PROFILE_3, LINE_FULL + 3,
+                       LINE_PROFILE_7, LINE_FULL + 4, LINE_FULL + 5, LINE_PROFILE_5, LINE_FULL + 6,
+                       LINE_FULL + 7, LINE_FULL + 8};
+        line_complete = '{default: -1};
+        line_start = '{default: -1};
+        line_credit = BEAT_STEP - RATE_STEP - GUARD_LLRS * 295;
+        fill_mark = 8'd224;
+        paced = 1'b1;
+        line_active = 1'b1;
+        fork
+          line_loader();
+          line_output();
+        join
+        line_active = 1'b0;
+        $display("line rate: largest fill %0d of %0d words, %0d with the words of dropped codewords", line_fill_peak,
+                 BUFFER_WORDS, line_demand_peak);
+        if (line_drops != 0) begin
+          $display("ERROR line rate: %0d dropped, the input buffer is %0d words short", line_drops,
+                   line_demand_peak - BUFFER_WORDS);
+          errors++;
+        end
+        expect_pressure(1, 1, "line rate");
       end
 
       default: begin

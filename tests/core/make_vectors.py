@@ -24,6 +24,18 @@ CASES = (
     ("pressure", 5, 10, ("random", 15)),
     ("converging_c", 6, 3, ("noise", 16)),
     ("stuck", 0, 10, ("random", 17)),
+    ("line_full_a", 0, 10, ("noise", 21)),
+    ("line_full_b", 0, 10, ("noise", 22)),
+    ("line_full_c", 0, 10, ("noise", 23)),
+    ("line_full_d", 0, 10, ("noise", 24)),
+    ("line_full_e", 0, 10, ("noise", 25)),
+    ("line_full_f", 0, 10, ("noise", 26)),
+    ("line_full_g", 0, 10, ("noise", 27)),
+    ("line_full_h", 0, 10, ("noise", 28)),
+    ("line_full_i", 0, 10, ("noise", 29)),
+    ("line_profile_3", 3, 10, ("noise", 30)),
+    ("line_profile_5", 5, 10, ("noise", 31)),
+    ("line_profile_7", 7, 10, ("noise", 32)),
 )
 
 
