@@ -157,6 +157,8 @@ module layer_scheduler
   logic [4:0] parity_left [2];
   logic [4:0] parity_last [2];
   logic       parity_issue_done [2];
+  logic [1:0] parity_flight [2];               // parity groups read, not yet checked
+  logic       parity_cut [2];                  // parity pass ended by a pressure stop
   logic [5:0] park_column [2];
   logic       park_half [2];
   logic [4:0] park_word [2];
@@ -326,7 +328,7 @@ module layer_scheduler
   assign check_ready = zero_old || ((!candidate_first || record_count[decide_slot] == 3'd4) && (!candidate_word_first || sign_full[decide_slot]));
   assign take_output = park_rd_req && park_rd_slot == decide_slot;
   assign take_decode = state[decide_slot] == DECODE && candidate_mode == DECODE && !stop_now && hold[decide_slot] == 5'd0 && !pending_hit && check_ready && !take_output && !(pressure_stop[decide_slot] && !started[decide_slot]);
-  assign take_parity = state[decide_slot] == PARITY && candidate_mode == PARITY && !parity_issue_done[decide_slot] && !pending_hit && !take_output;
+  assign take_parity = state[decide_slot] == PARITY && candidate_mode == PARITY && !parity_issue_done[decide_slot] && !pending_hit && !take_output && !(pressure_stop[decide_slot] && !started[decide_slot]);
   assign take_park = state[decide_slot] == PARK && candidate_mode == PARK && !park_issue_done[decide_slot] && !take_output;
   assign take = take_output || take_decode || take_parity || take_park;
   assign decide_info_bits = profile_info_bits(profile[decide_slot]);
@@ -865,7 +867,8 @@ module layer_scheduler
 
   for (genvar s = 0; s < 2; s++) begin : gen_eligible
     // A slot in its last row group, or whose early stop comes this cycle, is stopping already.
-    assign eligible[s] = state[s] == DECODE && !pressure_stop[s] && !(iteration[s] == limit[s] && group[s] == LAST_GROUP) && !(stop_now && decide_slot == 1'(s));
+    // After its limit, a stop ends the parity pass, which can take 1,100 cycles.
+    assign eligible[s] = !pressure_stop[s] && !(stop_now && decide_slot == 1'(s)) && ((state[s] == DECODE && !(iteration[s] == limit[s] && group[s] == LAST_GROUP)) || (state[s] == DRAIN && limit_hit[s] && !early[s]) || (state[s] == PARITY && !parity_issue_done[s]));
     // A finished slot whose park area can only be given back after the other slot's
     // codeword has gone out.
     assign blocked[s] = state[s] == PARK_WAIT && parked_behind[s];
@@ -917,8 +920,8 @@ module layer_scheduler
     assign flight_up = issue_decode && candidate_last;
     assign flight_down = done_here;
     assign drain_ready = early[s] || in_flight[s] == 2'd0;
-    assign passed = early[s] || (limit_hit[s] && pass_sum[s]);
-    assign pressured = pressure_stop[s] && !early[s] && !limit_hit[s];
+    assign passed = early[s] || (limit_hit[s] && pass_sum[s] && !parity_cut[s]);
+    assign pressured = pressure_stop[s] && !early[s] && (!limit_hit[s] || parity_cut[s]);
     assign status_word = {codeword_sequence[s], limit[s], 1'b0, 1'b0, pressured, passed, 1'b0, profile[s], iterations[s], row_groups[s]};
     assign decided_status[s] = status_word;
 
@@ -1049,13 +1052,16 @@ module layer_scheduler
             parity_left[s] <= 5'(ROW_GROUPS) - clean_count[s];
             parity_last[s] <= LAST_GROUP - clean_count[s];
             parity_issue_done[s] <= 1'b0;
+            parity_flight[s] <= 2'd0;
           end
         end
 
         // PARITY PASS
         if (issue_parity) begin
+          started[s] <= 1'b1;
           edge_index[s] <= candidate_next_edge;
           if (candidate_last) begin
+            started[s] <= 1'b0;
             edge_index[s] <= candidate_next_first;
             group[s] <= group[s] + 5'd1;
             if (candidate_parity_end) begin
@@ -1063,12 +1069,19 @@ module layer_scheduler
             end
           end
         end
+        parity_flight[s] <= parity_flight[s] + {1'b0, issue_parity && candidate_last} - {1'b0, rp8_valid && rp8_slot == 1'(s) && state[s] == PARITY};
         if (rp8_valid && rp8_slot == 1'(s) && state[s] == PARITY) begin
           pass_sum[s] <= pass_sum[s] && group_ok[s];
           parity_left[s] <= parity_left[s] - 5'd1;
           if (parity_left[s] == 5'd1) begin
             state[s] <= PARK_WAIT;
           end
+        end
+
+        // A pressure stop ends the parity pass once the groups read have been checked.
+        if (state[s] == PARITY && pressure_stop[s] && !started[s] && parity_flight[s] == 2'd0 && !parity_issue_done[s]) begin
+          state[s] <= PARK_WAIT;
+          parity_cut[s] <= 1'b1;
         end
 
         // PARK
@@ -1139,6 +1152,7 @@ module layer_scheduler
           early[s] <= 1'b0;
           limit_hit[s] <= 1'b0;
           pressure_stop[s] <= 1'b0;
+          parity_cut[s] <= 1'b0;
           in_flight[s] <= 2'd0;
           clean_count[s] <= 5'd0;
           row_groups[s] <= 8'd0;
