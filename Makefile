@@ -152,7 +152,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # steps that passed, failed and did not run, and gives each step's time.
 CI_LAYOUT_STEPS = place checks ci-early ci-layout check-global-route ci-clock ci-routing ci-slack \
     equivalence ci-scan views
-CI_FUNCTION_STEPS = ci-tests unit-sim ci-function bench-sim reset-x-sim
+CI_FUNCTION_STEPS = ci-tests unit-sim line-rate-sim ci-function bench-sim reset-x-sim
 CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_DIR = $(BUILD)/ci
 
@@ -187,6 +187,11 @@ ci-tests:
 unit-sim:
 	BUILD=build/periphery sh tests/periphery/run.sh
 	BUILD=build/core JOBS=4 sh tests/core/run.sh
+
+# Line-rate draws of the top-level testbench on generated cases: each fails on a drop.
+.PHONY: line-rate-sim
+line-rate-sim:
+	BUILD=build/line_rate JOBS=4 sh tests/line_rate/run.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function

@@ -753,6 +753,25 @@ module decode_core_tb;
         expect_pressure(0, 0, "held");
       end
 
+      // slot A runs its parity pass at the limit while slot B decodes: the stop ends the
+      // parity pass, and slot A's output is the model's after all 240 row groups
+      "limit_end": begin
+        load(PRESSURE, 1'b0);
+        load(STUCK, 1'b1);
+        while (dut.u_scheduler.state[0] != dut.u_scheduler.PARITY) begin
+          @(negedge clk);
+        end
+        expect_decoding(1'b1, "limit end");
+        press(1'b1);
+        while (!dut.u_scheduler.pressure_stop[0] && !slot_free[0]) begin
+          @(negedge clk);
+        end
+        press(1'b0);
+        check_pressure(PRESSURE, 1'b0);
+        check_result(STUCK, 1'b1);
+        expect_pressure(1, 1, "limit end");
+      end
+
       // one-codeword bursts at line rate, the fourth never converging: its pressure stop
       // must come early enough that no codeword behind it is dropped
       "line_rate": begin

@@ -13,7 +13,7 @@ verilator --binary --timing -j "${JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --to
 
 passed=0
 failed=0
-for test in pair limits pressure race blocked held line_rate; do
+for test in pair limits pressure race blocked held limit_end line_rate; do
     "$BUILD/obj/decode_core_tb" +test=$test +vectors="$BUILD/vectors.hex" > "$BUILD/$test.log" 2>&1 || true
     if grep -qx "BENCH PASS" "$BUILD/$test.log" && ! grep -q "BENCH FAIL\|%Error" "$BUILD/$test.log"; then
         echo "$test: pass"
