@@ -36,12 +36,16 @@ Findings
        made the next codewords wait for the in-order output, and input was
        dropped.
      - Finished slots park in spare APP words and load at once. An
-       input-pressure stop ends the older decode at a fill mark, flagged
-       with the row groups run. Drops get ordered status words.
+       input-pressure stop ends the older decode, or its parity pass after
+       the limit, at a fill mark, or at 192 words while the other slot's
+       park area waits behind the older codeword, flagged with the row
+       groups run. Drops get ordered status words.
      - bench run ``hard_line_rate`` (pressure stop replayed bit-exact);
        core unit tests ``blocked`` and ``held`` (a finished slot that waits
        behind the older codeword allows the stop, one that waits only for
-       the framer does not)
+       the framer does not), ``line_rate`` (mixed profiles behind a noise
+       codeword, no drop) and ``limit_end`` (the stop ends a parity pass);
+       line-rate draws of the top-level testbench (``make line-rate-sim``)
    * - R3
      - blocker
      - A heavily shortened profile cost a full mother-code decode per

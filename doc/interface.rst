@@ -74,7 +74,7 @@ offset   name            type  reset               fields
 0x008    DELIM_LO        RW    0x945E0DA7          pattern bits 31 to 0, staged
 0x00C    DELIM_HI        RW    0xB2F16C3A          pattern bits 63 to 32; a write commits both halves, whatever its strobes
 0x010    DELIM_CFG       RW    0x00400008          [6:0] threshold, [23:16] window in beats
-0x014    DECODE_CFG      RW    0x0000E00A          [3:0] iteration limit, [15:8] fill mark in words
+0x014    DECODE_CFG      RW    0x0000E00A          [3:0] iteration limit, [15:8] fill mark in words (a pressure stop can come at 192 words when the mark is higher, see the specification, section Input-pressure stop)
 0x018    STATUS          RO    0                   [0] slot A busy, [1] slot B busy, [16:8] input buffer fill
 0x020    CODEWORDS       RO    0                   status words sent for decoded codewords
 0x024    FAILED          RO    0                   status words sent with pass 0 (decoded ones)

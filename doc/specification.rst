@@ -206,7 +206,8 @@ row groups without an early stop, a read-only parity pass reads the
 row groups 0 to 23 - n, where n is the clean counter. The other n row
 groups were confirmed by the counter. The codeword passes when every row
 parity in the pass is even, which is the same as a zero syndrome of the
-final hard decisions, so a valid codeword is never flagged as failed.
+final hard decisions, so a valid codeword is never flagged as failed,
+unless a pressure stop ends the pass (section Input-pressure stop).
 
 Input-pressure stop
 ~~~~~~~~~~~~~~~~~~~
@@ -215,7 +216,11 @@ A pressure stop is raised when all of the following hold:
 
 * a complete codeword waits in the input buffer,
 * the input buffer's fill is at or above the fill mark (``DECODE_CFG``),
-* the slot holding the older codeword is in decode and not stopping,
+  or at or above 192 words while the other slot's park area holds a
+  codeword younger than the older slot's codeword,
+* the slot holding the older codeword is in decode and not stopping, or
+  it has reached its limit and its parity pass has row groups left to
+  read,
 * the other slot is in decode and not stopping, or it has finished and
   waits for its park area while that area holds a codeword younger than
   the older slot's codeword.
@@ -236,6 +241,27 @@ while row groups in flight still complete the older slot's early stop gives
 way to it. The status then carries the pass flag and no pressure flag. The
 condition is not armed again, because the slot frees as the pressure stop
 would have freed it, and the load that follows arms it.
+
+A stop set after the limit ends the parity pass at its next row-group
+boundary, once the row groups already read have been checked. The status
+then gives all 24 L row groups, the pressure-stop flag and pass 0, and the
+output is the decode after those row groups. A stop that comes after the
+parity pass has read its last row group does not change the status.
+
+The fill levels follow from line rate, at which a full-length codeword's
+136 words arrive in 2,049 cycles, one word every 15.1 cycles. The stopped
+slot frees after its current row group, the drain and its park, about 340
+cycles for a full-length codeword, while 23 words arrive. The reset fill
+mark of 224 leaves 32. A park area that holds a codeword younger than the
+older slot's codeword frees later. The stopped codeword must park and be
+sent, the parked codeword must be sent, and only then can the other slot
+park its own result. With full-length codewords that is about 1,130 cycles
+from the stop, or 75 words. The slot that the stop freed has meanwhile
+loaded the oldest waiting codeword, which can be as short as 30 words
+(profile 7), so at least 45 words of room are needed, and 192 words leaves
+64. A slot that reaches its limit runs a parity pass of up to 24 row groups
+before it parks, about 1,100 cycles for a full-length codeword, so a stop
+can end the parity pass too.
 
 Parking and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -654,7 +654,7 @@ decode core each have a testbench of their own. ``tests/periphery/run.sh``
 builds and runs the first four, each in Verilator with ``--assert``, and
 passes a testbench only on ``PASS`` with no ``FAIL`` or ``%Error``. ``tests/core/run.sh`` builds the decode core with the memory
 models, writes its vector file from the reference model
-(``tests/core/make_vectors.py``) and runs six tests, which check every
+(``tests/core/make_vectors.py``) and runs eight tests, which check every
 status word and park word against the model. ``make unit-sim`` runs both,
 and CI runs it as a step of the function lane. At 88243c0 every test passed
 in 67 s with four threads.
@@ -663,13 +663,21 @@ The formatter's testbench replaces the decode core by a model that parks
 as the scheduler does: one result per park area, the status word published
 while a slot is decided, and parking 2 to 12 cycles after the park area is
 free. The core's testbench drives the load port itself and times its tests
-by the scheduler's state.
+by the scheduler's state. Its line_rate test models the input buffer, the
+loader and the formatter around the core instead: words arrive at line
+rate as the assembler allocates them, the fill falls at the loader's reads,
+complete codewords load in order into the free slot, and park words are
+read in codeword order at the formatter's pace with ``out_ready`` high. A
+codeword that would take the buffer past 256 words is dropped and fails the
+test. The model loads each word 2 to 4 cycles sooner than the input
+buffer's read pipeline, and it leaves out the status queue.
 
 The table gives the tests added for the formatter's and the scheduler's
 mends, each with the failure it gave before the mend, as the commits that
-added them record it, and its result at 88243c0. The frozen RTL is
-2943005. Two of the formatter's tests were first run on later
-formatters, and the saturated run on a variant, as the table says.
+added them record it, and its result at 88243c0 (at 250e017 for the two
+tests added then, and for the latency check). The frozen RTL is 2943005.
+Two of the formatter's tests were first run on later formatters, and the
+saturated run on a variant, as the table says.
 
 ===============================  ==================================  ======================================  ==============================
 test                             checks                              before the mend                         at 88243c0
@@ -715,18 +723,28 @@ core: held                       slot A waits with a result older    passes on 2
                                  than slot B's codeword in decode;   let every waiting slot count failed it
                                  no stop may be raised               (slot B stopped, 2ea2067a) and failed
                                                                      race
+core: line_rate                  thirteen one-codeword bursts of     15fa483: ``codeword 8 dropped at cycle  pass at 250e017: stop after 139
+                                 profiles 0 0 0 0 3 0 7 0 0 5 0 0 0  16486: fill 256 words``, the buffer 6   row groups, largest fill 230
+                                 at line rate, the fourth never      words short                             words
+                                 converging: no drop, the fourth
+                                 pressure-stopped, the rest decoded
+core: limit_end                  slot A runs its parity pass at the  85cf8da: ``case 4: pressure status      pass at 250e017: 1 raised, 1
+                                 limit while slot B decodes; the     2ca05af0 after 240 row groups``, no     flagged, status 2ca25af0
+                                 stop must end the parity pass, and  stop raised
+                                 slot A's output must match the
+                                 model after 240 row groups
 core: row-group latency          in every test, the read of a        two registers added on the APP write    pass: worst 11 cycles over
-                                 group's last edge at the macros     path in a local edit: every test        1,824 row groups
+                                 group's last edge at the macros     path in a local edit: every test        3,032 row groups at 250e017
                                  against the macro write of its      failed with ``latency 13 cycles, bound
                                  first updated word, at most 11      11``
                                  cycles; the timed groups must
                                  equal the row groups reported
 ===============================  ==================================  ======================================  ==============================
 
-The 1,824 row groups of the latency check come from pair (114), limits
-(117), pressure (123), race (867), blocked (249) and held (354). The
-formatter's testbench ends with 66,134 status words and 9,846 data beats
-checked.
+The 3,032 row groups of the latency check at 250e017 come from pair (114),
+limits (117), pressure (123), race (867), blocked (249), held (354),
+limit_end (480) and line_rate (728). The formatter's testbench ends with
+66,134 status words and 9,846 data beats checked.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -757,9 +775,10 @@ Known weaknesses
   when it completes.
 * The scheduler clears a slot's parked-behind record when the other slot
   parks and when its own park area is given back. Neither clear is needed
-  for correct function. The record is read only while its slot waits in
-  PARK_WAIT and is computed again at each of the slot's park ends. After
-  the other slot parks, that slot stays free until its next load makes it
+  for correct function. The record is read only for the younger slot (for
+  its wait in PARK_WAIT and for the 192-word stop level) and is computed
+  again at each of the slot's park ends. After the other slot parks, that
+  slot stays free, so no stop can be raised, until its next load makes it
   the younger one, and a park area behind an unparked older codeword
   cannot be given back. A mutant on either clear would survive.
 * The scheduler's ``younger`` register takes ``load_slot`` at every
@@ -767,15 +786,21 @@ Known weaknesses
   design relies on the loader starting a load only into a free slot. The
   formatter's assertion refuses only a load into a decided slot.
 * The top-level testbench and its cases are the specification's locked
-  copies, so the line-rate case of a noise codeword second in a burst of
-  quickly converging ones, which dropped two good codewords on the RTL of
-  2943005, is not a top-level run. The core's testbench carries the same
-  situation (blocked). A line-rate run of sixteen codewords with one noise
-  codeword has not been reproduced at the top level.
+  copies, so the twelve runs that the sign-off command checks do not fail
+  without the 192-word stop level or the stop of a parity pass
+  (``hard_line_rate`` raises its stop at 192 words now, and at 224 before,
+  and passes either way). A mutant of those lines survives the sign-off
+  command's mutant check. The core's tests line_rate and limit_end and the
+  line-rate draws fail without them, but they are not part of that check.
+* The line-rate draws are samples, not a proof. No bound on the fill has
+  been derived for every order of profiles, noise codewords and input
+  pauses. The largest fill seen with the current RTL is 246 of 256 words,
+  set by the plain stop of a full-length codeword.
 * The pressure-stop rules on the early-stop race and on a slot waiting
   behind the older codeword are not tested together in one top-level
-  line-rate case. Each is tested alone in the core's testbench (race,
-  blocked and held).
+  case with an assertion on each. Each is tested alone in the core's
+  testbench (race, blocked and held), and the line-rate draws mix them
+  without telling them apart.
 * The core's testbench times its stimulus and the row-group latency
   through hierarchical references into the scheduler and the APP memory.
   A renamed signal breaks its build rather than letting it pass.
