@@ -4,7 +4,8 @@ import pathlib
 import re
 import subprocess
 import sys
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ProcessPoolExecutor
+from functools import partial
 
 import numpy as np
 
@@ -106,7 +107,8 @@ SCORE = re.compile(r"^SCORE \S+: (\d+) status words, (\d+) codewords .* (\d+) dr
 PROBE = re.compile(r"^PROBE largest fill (\d+)")
 
 
-def draw(bench, out, kind, seed):
+def draw(bench, out, job):
+    kind, seed = job
     directory = out / f"{kind}{seed}"
     test = make(kind, seed, directory)
     result = subprocess.run([str(bench), f"+cases={directory}", f"+test={test}", "+verilator+seed+1"],
@@ -133,8 +135,8 @@ def main():
 
     jobs = [(kind, seed) for kind in arguments.kinds.split(",") for seed in
             range(arguments.first, arguments.first + arguments.count)]
-    with ThreadPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(lambda job: draw(arguments.bench, arguments.out, *job), jobs))
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(partial(draw, arguments.bench, arguments.out), jobs))
 
     failed = 0
     for kind in arguments.kinds.split(","):
