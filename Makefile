@@ -238,7 +238,7 @@ $(BUILD)/reports/%.clock.tsv: $(BUILD)/%.odb flow/clock_report.tcl
 	STAGE=$* $(LAYOUT) -log $(LOGS)/$*.clock.log flow/clock_report.tcl > /dev/null || { tail -30 $(LOGS)/$*.clock.log; exit 1; }
 
 check-clock: $(BUILD)/reports/$(CLOCK_STAGE).clock.tsv
-	python3 scripts/check_clock_tree.py $<
+	python3 scripts/check_clock_tree.py --pending signoff/pending $<
 
 check-global-route: $(BUILD)/global_route.odb
 	python3 scripts/check_congestion.py $(BUILD)/reports/global_route.congestion.rpt $(BUILD)/global_route.def

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import statistics
 import sys
 from dataclasses import dataclass
+from pathlib import Path
 
 INSERTION_LIMIT = 380.0            # ps, core clock at the slow corner, the specification's limit
 PORT_LIMIT = 30.0                  # ps, port registers from the mean arrival of their clock
@@ -54,6 +56,21 @@ def read_table(path):
     return clocks, sinks, ports
 
 
+# A miss held open in the pending list: the key, the port and the figure it may reach.
+PENDING = re.compile(r"^port_registers\s+(\S+)\s+([+-]?[0-9]+(?:\.[0-9]+)?) ps\s")
+
+
+def pending_ports(path):
+    listed = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.split()[:1] == ["port_registers"]:
+            match = PENDING.match(line)
+            if not match:
+                raise SystemExit(f"{path}:{number}: a port_registers row needs a port and a figure in ps")
+            listed[match.group(1)] = abs(float(match.group(2)))
+    return listed
+
+
 def interface(port):
     return "s_axi" if port.startswith("s_axi_") else port.split("_")[0]
 
@@ -63,7 +80,9 @@ def main():
                                                  "arrival or another clock's mean arrival is out of bounds.")
     parser.add_argument("clock_table")
     parser.add_argument("--core", default="clk", help="the core clock")
+    parser.add_argument("--pending", help="pending list whose port_registers rows hold a port's miss open")
     args = parser.parse_args()
+    listed = pending_ports(args.pending) if args.pending else {}
 
     clocks, sinks, ports = read_table(args.clock_table)
     if args.core not in clocks:
@@ -105,6 +124,7 @@ def main():
 
     # PORT REGISTERS
     worst = {}
+    missed = {}
     for port, pins in ports.items():
         if port in UNBUDGETED:
             continue
@@ -118,10 +138,17 @@ def main():
                 if group not in worst or abs(gap) > abs(worst[group][0]):
                     worst[group] = (gap, port, pin, corner)
                 if abs(gap) > PORT_LIMIT:
-                    failures.append(f"port {port}: {pin} is {gap:+.1f} ps from the mean of {sink.clock} "
-                                    f"at the {corner} corner")
+                    missed[port] = max(missed.get(port, 0.0), abs(gap))
+                    text = f"port {port}: {pin} is {gap:+.1f} ps from the mean of {sink.clock} at the {corner} corner"
+                    if port in listed and abs(gap) <= listed[port] + 0.05:
+                        print(f"pending {text} (listed at {listed[port]:.1f} ps)")
+                    else:
+                        failures.append(text)
     if not worst:
         failures.append("no port reaches a register")
+    for port in listed:
+        if port not in missed:
+            failures.append(f"port {port} is pending but its registers are within {PORT_LIMIT:.0f} ps: remove the row")
     for group, (gap, port, pin, corner) in sorted(worst.items()):
         print(f"port registers {group}_*: worst {gap:+.1f} ps at {pin} ({port}, {corner}; limit {PORT_LIMIT:.0f} ps)")
 
