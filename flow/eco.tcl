@@ -49,6 +49,62 @@ dict for {leaf clock_pins} $leaves {
 }
 puts "eco: $skewed clock pins on [dict size $leaves] leaves behind a skew buffer"
 
+# EARLIER CLOCK FOR A LATE SCAN OUTPUT REGISTER
+# The scan order follows the tree, so the last flop of a chain, which drives its scan_out port,
+# sits on whatever leaf the order reaches last. In the layout of commit 250e017 the last flop of
+# chain 12 stood 34 ps after the mean arrival of clk, past the 30 ps that a port's registers are
+# allowed. Such a flop takes its clock from the net above its leaf buffer, one buffer earlier.
+# Only a buffer may drive that leaf, so the flop keeps its clock gate, if any.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_middle {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc pin_of {iterm} {
+    get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+set total 0.0
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+    set total [expr {$total + [clock_middle $pin]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+set retapped 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set flop [driver_of [$bterm getNet]]
+    while {$flop ne "" && [regexp {^(BUF|HB|INV)} [[$flop getMaster] getName]]} {
+        set flop [driver_of [[$flop findITerm A] getNet]]
+    }
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} continue
+    set clock_pin [$flop findITerm CLK]
+    set gap [expr {[clock_middle [pin_of $clock_pin]] - $mean}]
+    if {$gap <= 25.0} continue
+    set leaf_buffer [driver_of [$clock_pin getNet]]
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+    set above [[$leaf_buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    puts [format "eco: %s clocked from %s, %+.1f ps from the mean before" [$flop getName] [$above getName] $gap]
+    incr retapped
+}
+puts "eco: $retapped scan output registers clocked one buffer earlier"
+
 # RESET PIN HOLD IN SHIFT MODE
 # In shift mode the reset pins are timed as shift inputs with a hold budget of 0, and the
 # functional constraints that the repair reads leave them no hold check. The first stage of the
