@@ -470,6 +470,15 @@ The bypass run now does, and fails on that mutant at its first AXI write. In
 the sign-off run r16 the default draw left only the four equivalent
 survivors of the table above.
 
+In run r38 (commit 250e017) the default draw left four survivors: the
+step_span, done_profile and pending mutants of the table, and one in the
+stop of a parity pass (layer_scheduler.sv:1082, ``parity_issue_done[s]``
+stuck at 1 in the condition that ends the pass). The twelve top-level runs
+never stop a parity pass, so they cannot see it. The core test limit_end
+does: in a copy of the RTL with that mutant, the slot stops reading its
+parity pass and never leaves PARITY, and the test ends on its watchdog at
+200,001 cycles while the other seven core tests pass.
+
 A second draw (seed 2) left six survivors. The lanes run was added for one
 of them, and the others are equivalent or out of reach.
 
@@ -746,6 +755,61 @@ limits (117), pressure (123), race (867), blocked (249), held (354),
 limit_end (480) and line_rate (728). The formatter's testbench ends with
 66,134 status words and 9,846 data beats checked.
 
+Line-rate draws
+~~~~~~~~~~~~~~~
+
+``tests/line_rate/run.sh`` builds the top-level testbench in Verilator, with
+a probe bound into the input buffer that prints the largest fill, and runs
+it unchanged on cases that ``tests/line_rate/draws.py`` generates with the
+case generator's ``Run`` class. Every codeword is a burst of its own at line
+rate, and the framer takes both channels at full speed. A draw fails on any
+failing or unscored run, so any drop fails it. ``make line-rate-sim`` runs
+ten draws of each kind, and CI runs it. The kinds are:
+
+==============  ===========================================================
+kind            codewords
+==============  ===========================================================
+reported        profiles 0 0 0 0 3 0 7 0 0 5 0 0 0, the fourth a noise codeword
+full_behind     the same with profile 0 parked behind the noise codeword, and
+                in odd draws a noise codeword of profile 7 after it
+reported_order  thirteen codewords of profiles 0, 3, 5 and 7, the fourth a
+                noise codeword of profile 0
+random          sixteen codewords of any profile, four in ten noise codewords
+noisy           eighteen codewords, half of them noise codewords, mostly
+                profiles 0 and 7
+behind          noise codewords of profile 0 with short codewords behind them
+limit_end       a noise codeword of profile 3 to 6 ahead of one of profile 0,
+                with a pause of up to 4,000 cycles before one of the first bursts
+paused          sixteen codewords as in random, with pauses of up to 6,000
+                cycles before three bursts
+workload        the sustained workload's bursts in a drawn order
+==============  ===========================================================
+
+The table gives the draws with a drop, 100 draws of each kind (24 of the
+first two), on the RTL before the first mend (15fa483), with the 192-word
+stop level alone (85cf8da) and with both mends (250e017). The figures come
+from ``tests/line_rate/run.sh`` with ``COUNT`` set, and ``RTL`` set to a copy
+of each commit's ``rtl/``.
+
+==============  ========  ========  ========  ====================
+kind            15fa483   85cf8da   250e017   largest fill, 250e017
+==============  ========  ========  ========  ====================
+reported        24        0         0         232
+full_behind     18        0         0         246
+reported_order  4         0         0         242
+random          3         0         0         246
+noisy           6         0         0         246
+behind          35        0         0         246
+limit_end       8         4         0         246
+paused          17        6         0         246
+workload        0         0         0         170
+==============  ========  ========  ========  ====================
+
+No workload draw had a pressure stop on any of the three. With 250e017 the
+largest fill comes from the plain stop of a full-length codeword, which
+takes about 340 cycles to free its slot. The draw of 90 that CI runs takes
+about 2 minutes with four processes.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -792,6 +856,10 @@ Known weaknesses
   and passes either way). A mutant of those lines survives the sign-off
   command's mutant check. The core's tests line_rate and limit_end and the
   line-rate draws fail without them, but they are not part of that check.
+* The three lines that end a parity pass at a stop
+  (layer_scheduler.sv:1082 to 1084) are the only ones the twelve top-level
+  runs leave uncovered (run r38: lines 99.85%, branches 99.92%). The core
+  test limit_end reaches them.
 * The line-rate draws are samples, not a proof. No bound on the fill has
   been derived for every order of profiles, noise codewords and input
   pauses. The largest fill seen with the current RTL is 246 of 256 words,

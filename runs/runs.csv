@@ -35,3 +35,5 @@ r33,"76b3734 (mended, status taken at park end)",102425,339.984 x 315.63,routed;
 r34,ac110df (mended),101196,339.984 x 315.63,"make signoff --record from a clean checkout, stopped after ir failed (2.13% VDD, 2.07% VSS at the A1-B1 channel foot); flow figures",8.5,0.0,7.4,0,"0 (router), drc passed",,13.4,r34_record_drop_over.rst
 r35,8c17283 (mended),101178,339.984 x 315.63,"make signoff --record from a clean checkout, stopped after its shift timing showed rst_n to the reset synchronizer missing hold (-26.7 ps SS, -14.1 ps FF); flow figures",8.6,0.0,7.1,0,0 (router),,15.8,r35_record_reset_hold.rst
 r36,3a014eb (mended),101178,339.984 x 315.63,current layout: make signoff --record from a clean checkout (7 + 92 min; SIGNOFF PASS 28 passed; drop 1.79% VDD and 1.45% VSS; power 192.11 mW),10.3,0.0,6.8,0,0 (deck),22241,15.8,r36_record.rst
+r37,85cf8da (mended),,339.984 x 315.63,"make signoff --record from a clean checkout, stopped in its timing analysis when the parity-pass window was found; flow figures",10.1,0.0,7.3,0,0 (router),,,r37_record_behind_level.rst
+r38,250e017 (mended),102222,339.984 x 315.63,"make signoff --record from a clean checkout (7 + 97 min); SIGNOFF FAIL on clocks: port_skew/func/SS/clk 37.5 ps at the last flop of scan chain 12",9.8,0.0,6.8,0,0 (deck),21872,,r38_record_port_skew.rst
