@@ -180,7 +180,7 @@ Findings
        The pending list's power row, which called the refusal a fault of the
        command, is gone.
      - run r29 (power passed, 193.68 mW; drop judged on both rails); runs
-       r31 and r32 (whole sign-off and release bars, power passed); run r36
+       r31 and r32 (whole sign-off and release bars, power passed); run r39
        (sign-off record of the current layout, power passed)
    * - L2
      - major
@@ -197,4 +197,4 @@ Findings
        section Static drop).
      - run r30 (sign-off power and drop at the new offset and grid); runs
        r31 and r32 (whole sign-off and release bars, 1.82% and 1.83%); run
-       r36 (current layout with the channel-foot blockage, drop passed)
+       r39 (current layout with the channel-foot blockage, drop passed)

@@ -8,16 +8,18 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
-The views and figures are those of the layout that run r35 built from a
-clean checkout of commit 8c17283, with the floorplan keeping the placer out
-of the foot of each check pair's channel. The current layout, which the
-sign-off record run r36 builds from commit 3a014eb, is r35's with three
-delay buffers that the ECO stage adds ahead of the core reset synchronizer
-(section Scan); its verdict is given in the README. Release 1.1 is the last
+The current layout is the one that the sign-off record run r39 builds from
+commit cfbd934; its verdict is given in the README. Release 1.1 is the last
 release. Since then the RTL has changed in the status queue, the decided
-status, the pressure stop and the pressure count, and both modes'
-constraints reserve a skew window between the two clocks. Sections Power and
-Static drop and the bump lattice give the figures of r36.
+status, the pressure stop and the pressure count, both modes' constraints
+reserve a skew window between the two clocks, the floorplan keeps the
+placer out of the foot of each check pair's channel, and the ECO stage adds
+three delay buffers ahead of the core reset synchronizer (section Scan) and
+clocks a late scan output register one buffer earlier. Sections Power and
+Static drop and the bump lattice give the figures of r39, and the timing
+model check the figures of r39's views. The other figures of these notes
+are those of the layout that run r35 built from commit 8c17283, whose RTL
+lacked the last pressure-stop changes, and were not measured again.
 
 Clocks
 ------
@@ -207,19 +209,19 @@ is not a pin.
 Workload power
 ~~~~~~~~~~~~~~
 
-The figures below come from the sign-off power check of run r36, on the
+The figures below come from the sign-off power check of run r39, on the
 routed netlist of the current layout with the activity of the testbench's
 sustained workload. The figures are estimates, because the SRAMs have an
 abstract model with typical timing only.
 
 =========================================  ===========
-figure (run r36)                           TT, 0.7 V
+figure (run r39)                           TT, 0.7 V
 =========================================  ===========
-workload power                             192.1 mW
+workload power                             191.4 mW
 of it in the 18 SRAMs                      85.1 mW
-of it in the clock network                 13.5 mW
+of it in the clock network                 13.9 mW
 leakage                                    2.7 mW
-current per rail                           274 mA
+current per rail                           273 mA
 =========================================  ===========
 
 Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
@@ -269,12 +271,11 @@ release 1.1 layout on the workload power (each rail's worst node):
 (44.99, 32.82), first plan      4.27%, NW 64x256 SRAM   4.27%, NE 64x256 SRAM
 ==============================  ======================  ======================
 
-Sign-off judged the requirement in run r36, on the current layout and the
-workload power: 1.79% on ``VDD`` (12.5 mV, at a clock buffer in the band
-between the APP macros) and 1.45% on ``VSS`` (10.1 mV, at the foot of the
-channel between check memories A1 and B1). The flow's analysis on the same
-power report reads 1.83% and 1.55%, with the worst SRAMs at 1.17% (VC B0,
-``VDD``) and 1.41% (VC B1, ``VSS``). The offsets in the table above were
+Sign-off judged the requirement in run r39, on the current layout and the
+workload power: 1.70% on ``VDD`` (11.9 mV, at ``clkbuf_6_21_0_clk_band28588``) and
+1.63% on ``VSS`` (11.4 mV, at ``u_core.u_app.u_bank_b_0.u_macro_clock_buffer``). The flow's own analysis was
+not run on r39's power report. On r36's it read 1.83% and 1.55%, with the
+worst SRAMs at 1.17% (VC B0, ``VDD``) and 1.41% (VC B1, ``VSS``). The offsets in the table above were
 analysed on the release 1.1 layout and have not been analysed again. At the first plan's offset the same layout reads 4.27% on each
 rail, at the north corner SRAMs (run r29 measured 4.25% and 4.27% on the
 release 1.0 layout there).
@@ -467,16 +468,17 @@ hide a miss, and the two timers differ by more than 2 ps on a few gates (see
 below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
 that the model never takes more than that of the top's margin.
 
-On the r35 layout the check compared 1,208 arcs at each corner and found no
-fault. ``make views view-checks`` took 13 minutes, with the views written
-on 8 threads and the checks run on 4.
+On the r39 layout (the CI dry run's build of cfbd934, the same
+``final.def``) the check compared 1,208 arcs at each corner and found no
+fault. ``make views view-checks`` took 13 minutes on r35, with the views
+written on 8 threads and the checks run on 4.
 
-======  ==========================  ===========================  ======
-corner  worst difference            arc                          faults
-======  ==========================  ===========================  ======
-SS      +6.38 ps (-14.24, -20.62)   ``out_ready`` setup          0
-FF      +4.66 ps (103.79, 99.13)    ``s_axi_araddr[5]`` hold     0
-======  ==========================  ===========================  ======
+======  ==========================  ==============================  ======
+corner  worst difference            arc                             faults
+======  ==========================  ==============================  ======
+SS      +9.38 ps (163.68, 154.30)   ``s_axi_araddr[10]`` setup      0
+FF      +5.19 ps (70.71, 65.52)     ``s_axi_araddr[10]`` setup      0
+======  ==========================  ==============================  ======
 
 Both worst arcs are pessimistic. With one tolerance of 2 ps both ways the
 check fails 7 arcs of r35 at SS and 11 at FF, every one of them

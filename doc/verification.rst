@@ -470,7 +470,8 @@ The bypass run now does, and fails on that mutant at its first AXI write. In
 the sign-off run r16 the default draw left only the four equivalent
 survivors of the table above.
 
-In run r38 (commit 250e017) the default draw left four survivors: the
+In runs r38 (commit 250e017) and r39 (cfbd934) the default draw left the
+same four survivors: the
 step_span, done_profile and pending mutants of the table, and one in the
 stop of a parity pass (layer_scheduler.sv:1082, ``parity_issue_done[s]``
 stuck at 1 in the condition that ends the pass). The twelve top-level runs

@@ -9,19 +9,19 @@ level on ASAP7 at 1.475 GHz (678 ps), with 18 SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The routed block of run r36 (written by `make picture`): APP and VC macros in the
+The routed block of run r39 (written by `make picture` on the CI dry run's build of cfbd934, the same `final.def`): APP and VC macros in the
 north row, input buffer and check memories in the south row, rotator and
 lanes in the band between them, with the signal wiring drawn over them. The
 supply grid is not drawn.
 
 ## Current layout
 
-The current layout is that of run r36, the sign-off record that `make
+The current layout is that of run r39, the sign-off record that `make
 signoff SIGNOFF_FLAGS=--record` built and judged from a clean checkout of
-commit 3a014eb with an empty build folder, placed so that the lock is
+commit cfbd934 with an empty build folder, placed so that the lock is
 compared. It is not a release: release 1.1 is the last one. Since release
-1.1 the RTL mends four faults, each with a test in the unit testbenches
-that fails on the RTL of 2943005 (verification notes, section Unit
+1.1 the RTL mends five faults, each with a test in the unit testbenches
+that fails on the RTL before its mend (verification notes, section Unit
 testbenches), and the constraints and flow mend three weaknesses:
 
 - A run of dropped codewords kept a 16-bit count in the status queue, so a
@@ -37,6 +37,15 @@ testbenches), and the constraints and flow mend three weaknesses:
   a younger slot that waits for its park area barred the pressure stop.
   Such a slot now allows the stop on the older decode when its park area
   holds a younger codeword (specification, section Input-pressure stop).
+- With mixed profiles at line rate, one undecodable codeword could still
+  make a good codeword drop, with the framer taking both channels. The slot
+  that a stop freed could load a short codeword while the other slot waited
+  behind the stopped one, and an older slot that reached its limit could
+  not be stopped during its parity pass. The stop now comes at 192 words
+  while the other slot's park area waits behind the older codeword, and a
+  stop after the limit ends the parity pass. Line-rate draws of the
+  top-level testbench on generated cases (`make line-rate-sim`, a CI step)
+  fail on any drop (verification notes, section Line-rate draws).
 - A framer that took one channel behind the other could deadlock the block.
   A decoded codeword's status word now enters the status queue when its
   decode ends, and a park area is free once its last park word has been
@@ -54,38 +63,44 @@ testbenches), and the constraints and flow mend three weaknesses:
   from a named register clock pin, and the view check reads it without the
   sign-off setup.
 
-The row-group latency is now measured on every row group of both slots by
-the core unit test, which fails above 11 cycles, and CI runs the unit
-testbenches (`make unit-sim`). The first sign-off record of this RTL, run
-r34, read 2.13% (VDD) and 2.07% (VSS) of static drop at the foot of the
-channel between check memories A1 and B1, which now held more cells, so the
-floorplan keeps the placer out of the lowest 20 um of both check pairs'
-channels (floorplan notes, section Feed offset). The second, run r35, found
-one shift-mode hold miss, from `rst_n` to the core reset synchronizer's
-first stage (26.7 ps at SS), so the ECO stage puts three delay buffers
-ahead of that pin (floorplan notes, section Routing). Both runs were stopped
-once the fault was found, and r36 judged the result. No ECO or
-metal-change script of an earlier layout is needed: every change is in the
-RTL, the constraints or the flow, and the layout is built from synthesis.
+The row-group latency is measured on every row group of both slots by the
+core unit test, which fails above 11 cycles, and CI runs the unit
+testbenches (`make unit-sim`). The floorplan keeps the placer out of the
+lowest 20 um of both check pairs' channels, which run r34 found too full
+for the static drop (floorplan notes, section Feed offset), and the ECO
+stage puts three delay buffers ahead of the core reset synchronizer's
+first stage, which run r35 found missing shift-mode hold (floorplan notes,
+section Routing). Run r37, on the first of the two scheduler changes
+(commit 85cf8da), was stopped before its verdict when the second was found.
+No ECO or metal-change script of an earlier layout is needed: every change
+is in the RTL, the constraints or the flow, and the layout is built from
+synthesis.
 
-Run r36 built the flow in 7 minutes and ran the sign-off command in 92
-minutes, beside the project's own checks and view checks of the same layout
-at lower priority. The verdict was:
+Run r38 (commit 250e017) then failed one sign-off item: the last flop of
+scan chain 12, which drives `scan_out[12]`, took its clock 37.5 ps after the
+mean against sign-off's 33.9 ps for port registers, because the scan order
+reached a late leaf last. The ECO stage now clocks such a flop one buffer
+earlier (floorplan notes, section Routing), and run r39 judged the result.
+
+Run r39 built the flow in 7 minutes and ran the sign-off command in 85
+minutes, beside a CI dry run that built the same `final.def`, by SHA-256.
+The verdict was:
 
     SIGNOFF PASS pilotfish_ldpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- Power was judged: 192.11 mW on the workload at TT.
-- The static drop was judged: 1.79% on VDD (12.5 mV) and 1.45% on VSS
-  (10.1 mV), against the specification's 2%.
+- Power was judged: 191.36 mW on the workload at TT.
+- The static drop was judged: 1.70% on VDD (11.9 mV) and 1.63% on VSS
+  (11.4 mV), against the specification's 2%.
 - The lock was compared and passed. Record was not applicable: `--record`
-  writes the figures (16) to `runs/signoff.csv` rather than comparing them.
+  writes the figures to `runs/signoff.csv` rather than comparing them.
 - Timing met in both modes at every corner with the skew window reserved:
-  setup +10.3 ps (func, SS), hold +6.8 ps (FF).
-- The view checks (`make view-checks` on a build of the same commit with
-  the same `final.def`) passed: the timing models at SS and FF within their
-  tolerance on all 1,208 arcs (worst +6.38 ps and +4.66 ps, both
-  pessimistic), the abstract against the DEF, and both delivered SDC files
-  read alone.
+  setup +9.8 ps (func, SS), hold +6.8 ps (FF). Port skew 27.8 ps
+  (at most 33.9 ps).
+- The view checks (`make view-checks` on the CI dry run's build of commit
+  cfbd934, the same `final.def`) passed: the timing models at SS and FF
+  within their tolerance on all 1,208 arcs (worst +9.38 ps and +5.19 ps,
+  both pessimistic), the abstract against the DEF, and both delivered SDC
+  files read alone.
 - The pending list holds only base_matrix, the project's own row.
 
 ## Release 1.1
@@ -198,31 +213,33 @@ before its verdict; r28 is the whole one.
 ## Targets and results
 
 The figures are those of the current layout: sign-off figures from run
-r36 (the sign-off record of commit 3a014eb), and the project's own checks
-on the same layout (a build of commit 3a014eb, the same final.def by SHA-256), unless the run column names another. SRAM timing
+r39 (the sign-off record of commit cfbd934), and the project's own checks
+on the same layout (the CI dry run's build of commit cfbd934, the same
+final.def by SHA-256), unless the run column names another. SRAM timing
 and power rest on the kit's typical-only macro model and the specification's
 memory power figures, so those figures are estimates. The block is one flat
 level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +10.3 ps at SS, +96.9 ps at TT, +140.7 ps at FF; shift (resets timed as shift inputs): +2,179.1 ps at SS, +2,347.3 ps at TT, +2,377.3 ps at FF | r36, sign-off slack | met |
-| hold | 8 ps uncertainty, SS and FF | +18.8 ps at SS, +12.3 ps at TT, +6.8 ps at FF, both modes | r36, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis, with a skew window of `axi_clk` from 20 ps early to 40 ps late reserved as uncertainty between the clocks | r36, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 22.7 ps of the mean (own check, limit 30 ps) | r36, sign-off slack and clocks; own clock-tree check on r36's layout | met |
-| core insertion delay | at most 380 ps at SS | mean 301.9 ps, latest 351.6 ps | own clock-tree check on r36's layout | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 33.9 ps; port skew 23.5 ps | r36, sign-off clocks | met |
-| SLVT share | at most 28% of cells | 15.8% | own SLVT check on r36's layout | met |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +9.8 ps at SS, +97.1 ps at TT, +144.8 ps at FF; shift (resets timed as shift inputs): +2,115.3 ps at SS, +2,344.8 ps at TT, +2,378.1 ps at FF | r39, sign-off slack | met |
+| hold | 8 ps uncertainty, SS and FF | +18.8 ps at SS, +13.2 ps at TT, +6.8 ps at FF, worst of both modes | r39, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis, with a skew window of `axi_clk` from 20 ps early to 40 ps late reserved as uncertainty between the clocks | r39, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 29.3 ps of the mean (own check, limit 30 ps) | r39, sign-off slack and clocks; own clock-tree check | met |
+| core insertion delay | at most 380 ps at SS | mean 306.2 ps, latest 368.8 ps | own clock-tree check | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 32.8 ps; port skew 27.8 ps (at most 33.9 ps) | r39, sign-off clocks | met |
+| SLVT share | at most 28% of cells | 13.3% of the final cells (14.6% at placement) | own SLVT check | met |
 | outline and pins | rectangle, aspect 1.0 to 1.3, frozen; pin order frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2; 315 pins at the positions of `flow/pins.tsv`, 0 moved | frozen at RTL freeze; own floorplan check | met |
-| rotator region, global route | no layer above 90% | M4 60.9%, M2 59.0%, others lower | own congestion check on r36's layout | met |
-| routing | signals M1 to M7, power M8 and M9, no router marker | 0 router markers, 0 opens and shorts, no net above M7 (signals) or M9 (supply) | r36 flow and sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (258 rules, 0 violations), LVS passed (0 opens of 135,432 nets, 0 shorts) | r36, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | 1.79% (VDD, 12.5 mV, a clock buffer in the band) and 1.45% (VSS, 10.1 mV, at the foot of the A1-B1 check channel) at the worst node; with the lattice placed as the integration notes require | r36, sign-off ir; `make ir` on r36's power report read 1.83% and 1.55% | met |
-| power | workload at TT | 192.11 mW, of which 85.15 mW in the SRAMs (estimate), 13.49 mW in the clock network, 2.70 mW leakage | r36, sign-off power | measured |
-| hold cells | none given | 9,532 after the tree and 15,140 at the end, and 3 ECO delay buffers on the core reset | own count on r36's layout | measured |
-| row-group latency | at most 11 cycles | 11 cycles, worst of 1,824 row groups of both slots (stage-0 read of a group's last edge to the macro write of its first updated word) | core unit test, every run of `tests/core/run.sh`, which fails above 11 | met |
-| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r36 | met |
-| size | about 80,000 cells, LANES 64 or 128 | 101,178 synthesized cells at LANES = 128 (100,535 logic cells in the final netlist) | r36 | see below |
+| rotator region, global route | no layer above 90% | M4 61.0%, M2 59.5%, others lower | own congestion check | met |
+| routing | signals M1 to M7, power M8 and M9, no router marker | 0 router markers, 0 opens and shorts, no net above M7 (signals) or M9 (supply) | r39 flow and sign-off routing | met |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (258 rules, 0 violations), LVS passed (0 opens of 133,616 nets, 0 shorts) | r39, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | 1.70% (VDD, 11.9 mV) and 1.63% (VSS, 11.4 mV) at the worst node; with the lattice placed as the integration notes require | r39, sign-off ir | met |
+| power | workload at TT | 191.36 mW, of which 85.12 mW in the SRAMs (estimate), 13.94 mW in the clock network, 2.66 mW leakage | r39, sign-off power | measured |
+| hold cells | none given | not counted on this layout; r36 had 9,532 after the tree and 15,140 at the end | own count on r36's layout | measured |
+| row-group latency | at most 11 cycles | 11 cycles, worst of 3,032 row groups of both slots (stage-0 read of a group's last edge to the macro write of its first updated word) | core unit test, every run of `tests/core/run.sh`, which fails above 11 | met |
+| line rate | no drop at line rate, with the framer taking both channels | 0 drops in 748 line-rate draws of nine kinds, 100 of them the sustained workload with no pressure stop; largest fill 246 of 256 words | `tests/line_rate/run.sh` on the RTL of 250e017 (the same as cfbd934's) | met in the draws |
+| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r39 | met |
+| size | about 80,000 cells, LANES 64 or 128 | 102,222 synthesized cells at LANES = 128 (101,559 logic cells in the final netlist) | r39 | see below |
 
 LANES is 128. The first full synthesis gave 99,950 cells, inside the
 corrected estimate of 80,000 to 100,000 of the design review (finding R12).
@@ -264,9 +281,10 @@ Closed:
   check, the unit testbenches with the row-group latency check, the timing
   model against flat timing, the abstract against the layout and the
   delivered SDC read alone.
-- The four RTL faults of release 1.1 at the ports (status queue overflow,
-  PRESSURE count, pressure stop barred at line rate, framer-order deadlock),
-  each with a unit test that fails on the RTL of 2943005, and the frozen pin
+- The five RTL faults found at the ports since release 1.1 (status queue
+  overflow, PRESSURE count, pressure stop barred at line rate, framer-order
+  deadlock, drops behind an undecodable codeword with mixed profiles), each
+  with a unit test that fails on the RTL before its mend, and the frozen pin
   order, the clock skew window and the standalone hand-off SDC (section
   Current layout).
 
@@ -276,13 +294,15 @@ Closed:
 
 Open:
 
-- The current layout is signed off (r36) but is not a release: the release
-  bars (`signoff run --release`) have not been run on it.
+- The current layout (r39) is not a release: the release bars (`signoff
+  run --release`) have not been run on it.
 - The framer-order bounds, the long drop run and the sequence wrap are
   tested in the formatter's unit testbench with a model of the decode core,
   not at the top level, whose testbench and cases are the specification's
-  locked copies. The verification notes list this and the other weaknesses
-  found (section Known weaknesses).
+  locked copies. The pressure-stop mends are tested in the core's
+  testbench and by line-rate draws, which are samples and not a proof, and
+  the twelve locked runs do not fail without them. The verification notes
+  list these and the other weaknesses found (section Known weaknesses).
 - The base matrix is our own table of the mother code's shape, because the
   standard's shift table is not available. The ROM is generated, so the
   standard's table can replace it (`signoff/pending`, base_matrix). For the
@@ -315,9 +335,10 @@ bypass being the last change then. The outline is fixed with it: 339.984 x
 315.630 um, die and core alike, aspect 1.08 (the specification's section
 Floorplan and clocking), and so is the pin order (`flow/pins.tsv`). Any
 later RTL change needs a reason from a report, a review finding or a failing
-test. The RTL changed since for four faults found at the ports, each with a
-test that fails on 2943005 (section Current layout), in commits c324069,
-5a14487, 042d0ca, 87c8a9d, 937fb2a, 775cda1 and f98d704.
+test. The RTL changed since for five faults found at the ports, each with a
+test that fails on the RTL before its mend (section Current layout), in
+commits c324069, 5a14487, 042d0ca, 87c8a9d, 937fb2a, 775cda1, f98d704,
+85cf8da and 250e017.
 
 ## Building and testing
 
@@ -328,20 +349,22 @@ The test command, which continuous integration runs:
 It runs each step as a target of its own and ends with the count of steps
 that passed, failed and did not run: the model and check-script tests, the
 unit testbenches of the front end, assembler, formatter, registers and
-decode core (`make unit-sim`), the sign-off command's lock, design, bench,
+decode core (`make unit-sim`), the line-rate draws of the top-level
+testbench on generated cases (`make line-rate-sim`), the sign-off command's
+lock, design, bench,
 mutant and coverage checks, every top-level testbench run again in the
 simulator, the flow at full size through detailed
 routing, the ECO stage, fill and the GDS, the floorplan, scan, congestion,
 SLVT, clock-tree, routing and slack checks, the early sign-off on the placed
 DEF, the equivalence check of the routed netlist against the RTL, the scan
-shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit 478ef10 (the flow, constraints and RTL of r35), beside a sign-off run, passed all 16 steps (`ci: 16 passed, 0 failed, 0 not run, in 1306 s`), and one at e0915e6 (without the channel-foot blockage), also beside a sign-off run, in 1,030 s. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
+shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit cfbd934, beside the sign-off run r39, passed all 17 steps (`ci: 17 passed, 0 failed, 0 not run, in 1172 s`), and built the same `final.def` as r39, by SHA-256. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
 eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
 pin-table`, `make checks`, `make picture`, `make ir` (the flow's own static
 drop analysis on a sign-off power report), `make regrid` (a trial grid on an
 existing layout) and `make signoff`, which runs every check of the sign-off
-command on the final layout and then the view checks (99 minutes in r36
+command on the final layout and then the view checks (92 minutes in r39
 with the flow, before the view checks).
 
 The project needs the sign-off command (`signoff`, the project's sign-off),
