@@ -861,6 +861,12 @@ Known weaknesses
   (layer_scheduler.sv:1082 to 1084) are the only ones the twelve top-level
   runs leave uncovered (run r38: lines 99.85%, branches 99.92%). The core
   test limit_end reaches them.
+* The stop always lands on the slot with the older codeword, so it can end
+  a codeword that would have converged while the younger slot holds one
+  that never will. Draw 91 of the behind kind on 85cf8da shows it: codeword
+  11, of profile 0 at the operating point, is stopped while codeword 12, a
+  noise codeword of profile 6, decodes. The specification states the rule,
+  and no drop results, but that codeword's output is cut.
 * The line-rate draws are samples, not a proof. No bound on the fill has
   been derived for every order of profiles, noise codewords and input
   pauses. The largest fill seen with the current RTL is 246 of 256 words,
