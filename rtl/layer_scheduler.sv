@@ -1052,7 +1052,6 @@ module layer_scheduler
             parity_left[s] <= 5'(ROW_GROUPS) - clean_count[s];
             parity_last[s] <= LAST_GROUP - clean_count[s];
             parity_issue_done[s] <= 1'b0;
-            parity_flight[s] <= 2'd0;
           end
         end
 
@@ -1069,7 +1068,13 @@ module layer_scheduler
             end
           end
         end
-        parity_flight[s] <= parity_flight[s] + {1'b0, issue_parity && candidate_last} - {1'b0, rp8_valid && rp8_slot == 1'(s) && state[s] == PARITY};
+        // Counted in the parity pass only and clear in every other state, so that no count
+        // left by power-up or by a reset that cut off a row group reaches the pass.
+        if (state[s] == PARITY) begin
+          parity_flight[s] <= parity_flight[s] + {1'b0, issue_parity && candidate_last} - {1'b0, rp8_valid && rp8_slot == 1'(s)};
+        end else begin
+          parity_flight[s] <= 2'd0;
+        end
         if (rp8_valid && rp8_slot == 1'(s) && state[s] == PARITY) begin
           pass_sum[s] <= pass_sum[s] && group_ok[s];
           parity_left[s] <= parity_left[s] - 5'd1;
