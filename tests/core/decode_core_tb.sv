@@ -192,6 +192,15 @@ module decode_core_tb;
     group_reads[slot].delete();
   endfunction
 
+  // A core reset ends the codewords in the slots without a status word, so the row groups
+  // timed before it are forgotten.
+  function automatic void latency_reset();
+    for (int s = 0; s < 2; s++) begin
+      group_reads[s].delete();
+    end
+    latency_groups = 0;
+  endfunction
+
   function automatic logic [WORD_BITS-1:0] header(input int index);
     return vectors[index * BLOCK];
   endfunction
@@ -642,8 +651,12 @@ module decode_core_tb;
       test = "pair";
     end
     $readmemh(path, vectors);
+    // From random initial values the macros' enables are unknown until the first edge of
+    // the reset, so their checks start with the first cycle out of reset.
+    $assertoff;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    $asserton;
     @(negedge clk);
 
     case (test)
@@ -770,6 +783,36 @@ module decode_core_tb;
         check_pressure(PRESSURE, 1'b0);
         check_result(STUCK, 1'b1);
         expect_pressure(1, 1, "limit end");
+      end
+
+      // a core reset while slot A's parity pass has a row group read and not yet checked,
+      // then a pressure stop during slot A's next parity pass: the stop must still end that
+      // pass at a row-group boundary, and both results come out
+      "parity_reset": begin
+        load(FAILING_LIMIT_2, 1'b0);
+        while (!(dut.u_scheduler.state[0] == dut.u_scheduler.PARITY && dut.u_scheduler.rp0_valid
+                 && dut.u_scheduler.rp0_kind == dut.u_scheduler.KIND_PARITY && dut.u_scheduler.rp0_last && dut.u_scheduler.rp0_slot == 1'b0)) begin
+          @(negedge clk);
+        end
+        rst = 1'b1;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        latency_reset();
+        @(negedge clk);
+        load(FAILING_LIMIT_2, 1'b0);
+        load(STUCK, 1'b1);
+        while (dut.u_scheduler.state[0] != dut.u_scheduler.PARITY) begin
+          @(negedge clk);
+        end
+        expect_decoding(1'b1, "parity reset");
+        press(1'b1);
+        while (!dut.u_scheduler.pressure_stop[0] && !slot_free[0]) begin
+          @(negedge clk);
+        end
+        press(1'b0);
+        check_pressure(FAILING_LIMIT_2, 1'b0);
+        check_result(STUCK, 1'b1);
+        expect_pressure(1, 1, "parity reset");
       end
 
       // one-codeword bursts at line rate, the fourth never converging: its pressure stop
