@@ -71,7 +71,25 @@ def paused_plan(kind, rng):
 
 
 KINDS = ("reported", "full_behind", "reported_order", "random", "noisy", "behind", "limit_end", "paused",
-         "workload")
+         "workload", "parity_stop")
+PARITY_STOP_BURSTS = 4
+PARITY_STOP_PAUSE = 800              # largest pause before a burst's third codeword, in cycles
+
+
+def parity_stop(run, rng):
+    """Limit 2 and fill mark 0, so the third codeword of a burst stops the older slot as soon
+    as it waits: two noise codewords and a good one at the full input rate, with a drawn
+    pause before the third, put the stop anywhere from the older slot's decode through its
+    parity pass to its park."""
+    run.write(cases.DECODE_CFG, 0x00000002)
+    length = cases.code.PROFILES[7].length
+    for _ in range(PARITY_STOP_BURSTS):
+        codewords = [run.noise_codeword(7), run.noise_codeword(7), run.channel_codeword(7)]
+        preamble = cases.PREAMBLE_LLRS + int(run.rng.integers(0, 16))
+        third = (preamble + 64 + 2 * length) // 16
+        pause = int(rng.integers(0, PARITY_STOP_PAUSE))
+        cases.check_found(run.burst(7, codewords, preamble=preamble, gaps={third: pause}, rush=True),
+                          "parity_stop")
 
 
 def make(kind, seed, directory):
@@ -85,6 +103,10 @@ def make(kind, seed, directory):
             codewords = [run.channel_codeword(profile) for _ in range(count)]
             preamble = cases.PREAMBLE_LLRS + int(run.rng.integers(0, 16))
             cases.check_found(run.burst(profile, codewords, preamble=preamble), "workload")
+    elif kind == "parity_stop":
+        run = cases.Run("hard_line_rate", 1000 + seed)
+        run.flags = cases.MAY_PRESSURE
+        parity_stop(run, rng)
     else:
         run = cases.Run("hard_line_rate", 1000 + seed)
         run.flags = cases.MAY_PRESSURE
@@ -107,11 +129,14 @@ SCORE = re.compile(r"^SCORE \S+: (\d+) status words, (\d+) codewords .* (\d+) dr
 PROBE = re.compile(r"^PROBE largest fill (\d+)")
 
 
-def draw(bench, out, job):
+def draw(bench, out, random_init, job):
     kind, seed = job
     directory = out / f"{kind}{seed}"
     test = make(kind, seed, directory)
-    result = subprocess.run([str(bench), f"+cases={directory}", f"+test={test}", "+verilator+seed+1"],
+    # Random initial values (a bench built with --x-initial unique) are drawn from the
+    # draw's own seed; otherwise every flop starts at zero.
+    start = ["+verilator+rand+reset+2", f"+verilator+seed+{seed + 1}"] if random_init else ["+verilator+seed+1"]
+    result = subprocess.run([str(bench), f"+cases={directory}", f"+test={test}", *start],
                             capture_output=True, text=True, timeout=600)
     (directory / "run.log").write_text(result.stdout + result.stderr)
     lines = result.stdout.splitlines()
@@ -131,12 +156,14 @@ def main():
     parser.add_argument("--first", type=int, default=0)
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--random-init", action="store_true",
+                        help="start every flop and memory from random values")
     arguments = parser.parse_args()
 
     jobs = [(kind, seed) for kind in arguments.kinds.split(",") for seed in
             range(arguments.first, arguments.first + arguments.count)]
     with ProcessPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(partial(draw, arguments.bench, arguments.out), jobs))
+        results = list(pool.map(partial(draw, arguments.bench, arguments.out, arguments.random_init), jobs))
 
     failed = 0
     for kind in arguments.kinds.split(","):
