@@ -49,16 +49,37 @@ dict for {leaf clock_pins} $leaves {
 }
 puts "eco: $skewed clock pins on [dict size $leaves] leaves behind a skew buffer"
 
-# EARLIER CLOCK FOR A LATE SCAN OUTPUT REGISTER
-# The scan order follows the tree, so the last flop of a chain, which drives its scan_out port,
-# sits on whatever leaf the order reaches last. In the layout of commit 250e017 the last flop of
-# chain 12 stood 34 ps after the mean arrival of clk, past the 30 ps that a port's registers are
-# allowed. Such a flop takes its clock from the net above its leaf buffer, one buffer earlier.
-# Only a buffer may drive that leaf, so the flop keeps its clock gate, if any.
+# EARLIER CLOCK FOR A LATE SCAN PORT REGISTER
+# The scan order follows the tree, so the first flop of a chain, which takes its scan_in port,
+# and the last, which drives its scan_out port, sit on whatever leaves the order reaches first
+# and last. In the layout of commit 250e017 the last flop of chain 12 stood 34 ps after the mean
+# arrival of clk, and in that of commit 2e78395 the first flops of chains 2 and 3 did, past the
+# 30 ps that a port's registers are allowed. Such a flop takes its clock from the net above its
+# leaf buffer, one buffer earlier. Only a buffer may drive that leaf, so the flop keeps its
+# clock gate, if any. The repair below covers the hold of the paths that leave it.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The scan flop whose SI pin a net reaches through buffers and inverters, if any.
+proc scan_load_of {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+            return $inst
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+            set found [scan_load_of [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
         }
     }
     return ""
@@ -86,10 +107,15 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set mean [expr {$total / $count}]
 set retapped 0
 foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set flop [driver_of [$bterm getNet]]
-    while {$flop ne "" && [regexp {^(BUF|HB|INV)} [[$flop getMaster] getName]]} {
-        set flop [driver_of [[$flop findITerm A] getNet]]
+    if {[string match scan_out* [$bterm getName]]} {
+        set flop [driver_of [$bterm getNet]]
+        while {$flop ne "" && [regexp {^(BUF|HB|INV)} [[$flop getMaster] getName]]} {
+            set flop [driver_of [[$flop findITerm A] getNet]]
+        }
+    } elseif {[string match scan_in* [$bterm getName]]} {
+        set flop [scan_load_of [$bterm getNet]]
+    } else {
+        continue
     }
     if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} continue
     set clock_pin [$flop findITerm CLK]
@@ -100,10 +126,11 @@ foreach bterm [$block getBTerms] {
     set above [[$leaf_buffer findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $above
-    puts [format "eco: %s clocked from %s, %+.1f ps from the mean before" [$flop getName] [$above getName] $gap]
+    puts [format "eco: %s (%s) clocked from %s, %+.1f ps from the mean before" [$flop getName] \
+        [$bterm getName] [$above getName] $gap]
     incr retapped
 }
-puts "eco: $retapped scan output registers clocked one buffer earlier"
+puts "eco: $retapped scan port registers clocked one buffer earlier"
 
 # RESET PIN HOLD IN SHIFT MODE
 # In shift mode the reset pins are timed as shift inputs with a hold budget of 0, and the
