@@ -44,8 +44,11 @@ Findings
        core unit tests ``blocked`` and ``held`` (a finished slot that waits
        behind the older codeword allows the stop, one that waits only for
        the framer does not), ``line_rate`` (mixed profiles behind a noise
-       codeword, no drop) and ``limit_end`` (the stop ends a parity pass);
-       line-rate draws of the top-level testbench (``make line-rate-sim``)
+       codeword, no drop), ``limit_end`` (the stop ends a parity pass)
+       and ``parity_reset`` (it still does after a core reset cut off a
+       parity row group), each also from random initial values; line-rate
+       draws of the top-level testbench (``make line-rate-sim``), among
+       them stops of parity passes from random initial values
    * - R3
      - blocker
      - A heavily shortened profile cost a full mother-code decode per

@@ -471,14 +471,16 @@ Routing
   and hold with 1 ps. Every net whose pins changed or whose cells moved is
   routed again (1,058 nets in run r23, where the counters ended 25.3 ps
   after the mean).
-- The scan order follows the tree, so the last flop of a chain, which
-  drives its ``scan_out`` port, sits on whichever leaf the order reaches
-  last. In run r38 that put the last flop of chain 12 37.5 ps after the
-  mean arrival in the sign-off timer, beyond its 33.9 ps for port
-  registers. The ECO stage therefore connects the clock pin of any such
-  flop that arrives more than 25 ps after the mean to the net above its
-  leaf buffer, one buffer earlier, where a buffer drives the leaf. The flop
-  keeps its place in the chain.
+- The scan order follows the tree, so the first flop of a chain, which
+  takes its ``scan_in`` port, and the last, which drives its ``scan_out``
+  port, sit on whichever leaves the order reaches first and last. In run
+  r38 that put the last flop of chain 12 37.5 ps after the mean arrival in
+  the sign-off timer, beyond its 33.9 ps for port registers, and in run r40
+  the first flops of chains 2 and 3 stood 33.7 and 33.5 ps after it in the
+  project's clock check, beyond its 30 ps. The ECO stage therefore connects
+  the clock pin of any scan port's flop that arrives more than 25 ps after
+  the mean to the net above its leaf buffer, one buffer earlier, where a
+  buffer drives the leaf. The flop keeps its place in the chain.
 - The reset pins are timed as shift inputs in shift mode with a hold budget
   of 0, which the functional constraints that the repair reads do not
   check. The ECO stage puts three BUFx2 (about 50 ps at SS) ahead of the D

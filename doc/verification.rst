@@ -664,10 +664,16 @@ decode core each have a testbench of their own. ``tests/periphery/run.sh``
 builds and runs the first four, each in Verilator with ``--assert``, and
 passes a testbench only on ``PASS`` with no ``FAIL`` or ``%Error``. ``tests/core/run.sh`` builds the decode core with the memory
 models, writes its vector file from the reference model
-(``tests/core/make_vectors.py``) and runs eight tests, which check every
-status word and park word against the model. ``make unit-sim`` runs both,
-and CI runs it as a step of the function lane. At 88243c0 every test passed
-in 67 s with four threads.
+(``tests/core/make_vectors.py``) and runs nine tests, which check every
+status word and park word against the model. It runs each test twice over:
+once with every flop and memory starting at zero, and once from each of
+``SEEDS`` (default 8) draws of random initial values, in a second build
+with ``--x-initial unique``. In that build the memory wrappers' one-access
+checks are held off until the first cycle out of reset, since before the
+reset's first edge the bank enables hold drawn values. ``make unit-sim``
+runs both scripts, and CI runs it as a step of the function lane. In the
+CI dry run at 32f74ce it passed in 234 s with four threads, the core's 81
+runs among them, most of it in the core's two builds.
 
 The formatter's testbench replaces the decode core by a model that parks
 as the scheduler does: one result per park area, the status word published
@@ -685,7 +691,8 @@ buffer's read pipeline, and it leaves out the status queue.
 The table gives the tests added for the formatter's and the scheduler's
 mends, each with the failure it gave before the mend, as the commits that
 added them record it, and its result at 88243c0 (at 250e017 for the two
-tests added then, and for the latency check). The frozen RTL is 2943005.
+tests added then, and at 1e7db1c for parity_reset, the runs from random
+initial values and the latency check). The frozen RTL is 2943005.
 Two of the formatter's tests were first run on later formatters, and the
 saturated run on a variant, as the table says.
 
@@ -743,17 +750,27 @@ core: limit_end                  slot A runs its parity pass at the  85cf8da: ``
                                  stop must end the parity pass, and  stop raised
                                  slot A's output must match the
                                  model after 240 row groups
+core: parity_reset               a core reset while slot A's parity  3767605: ``BENCH FAIL watchdog at       pass at 1e7db1c: stop after 48
+                                 pass has a row group read and not   cycle 200001``: slot A never leaves     row groups, status 2b227230
+                                 yet checked, then slot A's next     PARITY
+                                 parity pass stopped by pressure:
+                                 the stop must end it, with the
+                                 model's output after 48 row groups
+core: random initial values      every core test from 8 draws of     3767605: limit_end hung in 7 of 8       pass at 1e7db1c: 72 of 72
+                                 random initial values of every      seeds and parity_reset in 5 of 8; the
+                                 flop and memory                     other seven tests passed in all 8
 core: row-group latency          in every test, the read of a        two registers added on the APP write    pass: worst 11 cycles over
-                                 group's last edge at the macros     path in a local edit: every test        3,032 row groups at 250e017
+                                 group's last edge at the macros     path in a local edit: every test        3,320 row groups at 1e7db1c
                                  against the macro write of its      failed with ``latency 13 cycles, bound
                                  first updated word, at most 11      11``
                                  cycles; the timed groups must
                                  equal the row groups reported
 ===============================  ==================================  ======================================  ==============================
 
-The 3,032 row groups of the latency check at 250e017 come from pair (114),
-limits (117), pressure (123), race (867), blocked (249), held (354),
-limit_end (480) and line_rate (728). The formatter's testbench ends with
+The 3,320 row groups of the latency check at 1e7db1c, from zero initial
+values, come from pair (114), limits (117), pressure (123), race (867),
+blocked (249), held (354), limit_end (480), parity_reset (288, those of
+the codeword that the reset cut off not counted) and line_rate (728). The formatter's testbench ends with
 66,134 status words and 9,846 data beats checked.
 
 Line-rate draws
@@ -764,8 +781,14 @@ a probe bound into the input buffer that prints the largest fill, and runs
 it unchanged on cases that ``tests/line_rate/draws.py`` generates with the
 case generator's ``Run`` class. Every codeword is a burst of its own at line
 rate, and the framer takes both channels at full speed. A draw fails on any
-failing or unscored run, so any drop fails it. ``make line-rate-sim`` runs
-ten draws of each kind, and CI runs it. The kinds are:
+failing or unscored run, so any drop fails it, and so does a hang, which
+the testbench's watchdog ends without a score. ``make line-rate-sim`` runs
+ten draws of each kind with every flop and memory starting at zero, then
+eight draws of each of parity_stop, limit_end, paused and behind from
+random initial values (a second build with ``--x-initial unique``, each
+draw's values from its own seed; the design's checks start with the first
+core cycle out of reset, and the fill probe counts from then on). CI runs
+it. The kinds are:
 
 ==============  ===========================================================
 kind            codewords
@@ -784,6 +807,11 @@ limit_end       a noise codeword of profile 3 to 6 ahead of one of profile 0,
 paused          sixteen codewords as in random, with pauses of up to 6,000
                 cycles before three bursts
 workload        the sustained workload's bursts in a drawn order
+parity_stop     limit 2 and fill mark 0; four bursts of two noise codewords
+                and a good one of profile 7 at the full input rate, with a
+                pause of up to 800 cycles before the third, so that the
+                stop its wait raises falls anywhere from the older slot's
+                decode through its parity pass to its park
 ==============  ===========================================================
 
 The table gives the draws with a drop, 100 draws of each kind (24 of the
@@ -808,8 +836,18 @@ workload        0         0         0         170
 
 No workload draw had a pressure stop on any of the three. With 250e017 the
 largest fill comes from the plain stop of a full-length codeword, which
-takes about 340 cycles to free its slot. The draw of 90 that CI runs takes
-about 2 minutes with four processes.
+takes about 340 cycles to free its slot.
+
+The kind parity_stop and the draws from random initial values were added
+for the parity-flight mend (2e78395). On the RTL before it (3767605), 7
+of 16 parity_stop draws from random initial values hung until the
+testbench's watchdog (``ERROR watchdog: hard_line_rate still running after
+60000 cycles``), while the same 16 draws from zero passed, as did 32 draws
+of limit_end, paused, behind and random from random initial values: in
+those kinds only 1 of 102 stops fell in a parity pass, against 16 of 72
+in parity_stop. In the CI dry run at 32f74ce the script passed: 100 draws
+from zero and 32 from random initial values, none dropped or hung, in 162 s
+with four processes.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -854,7 +892,8 @@ Known weaknesses
   copies, so the twelve runs that the sign-off command checks do not fail
   without the 192-word stop level or the stop of a parity pass
   (``hard_line_rate`` raises its stop at 192 words now, and at 224 before,
-  and passes either way). A mutant of those lines survives the sign-off
+  and passes either way), nor without the parity-flight mend, since they
+  start from zero and stop no parity pass. A mutant of those lines survives the sign-off
   command's mutant check. The core's tests line_rate and limit_end and the
   line-rate draws fail without them, but they are not part of that check.
 * The three lines that end a parity pass at a stop
@@ -876,6 +915,16 @@ Known weaknesses
   case with an assertion on each. Each is tested alone in the core's
   testbench (race, blocked and held), and the line-rate draws mix them
   without telling them apart.
+* A core reset that cuts off a parity row group in flight is tested only
+  in the core's testbench (parity_reset). The top-level resets run resets
+  the core in mid-traffic but not during a parity pass, and no line-rate
+  draw resets the core.
+* The runs from random initial values are samples: 8 draws of initial
+  values for each core test and 8 for each of four line-rate kinds. No
+  proof shows that every state the power-up can leave is cleared before
+  it decides anything. In those builds the design's own checks are off
+  until the first core cycle out of reset, so a check that would fail
+  only in the reset's first cycles is not seen.
 * The core's testbench times its stimulus and the row-group latency
   through hierarchical references into the scheduler and the APP memory.
   A renamed signal breaks its build rather than letting it pass.
