@@ -8,18 +8,20 @@ from the chip. These notes give what the chip's top level must provide and
 what it can rely on. Port names, registers and reset behaviour are in the
 interface specification.
 
-The current layout is the one that the sign-off record run r39 builds from
-commit cfbd934; its verdict is given in the README. Release 1.1 is the last
+The current layout is the one that the sign-off record run r41 builds from
+commit b74148d; its verdict is given in the README. Release 1.1 is the last
 release. Since then the RTL has changed in the status queue, the decided
-status, the pressure stop and the pressure count, both modes' constraints
-reserve a skew window between the two clocks, the floorplan keeps the
+status, the pressure stop, the parity pass's stop and the pressure count,
+both modes' constraints reserve a skew window between the two clocks, the
+floorplan keeps the
 placer out of the foot of each check pair's channel, and the ECO stage adds
 three delay buffers ahead of the core reset synchronizer (section Scan) and
-clocks a late scan output register one buffer earlier. Sections Power and
-Static drop and the bump lattice give the figures of r39, and the timing
-model check the figures of r39's views. The other figures of these notes
+clocks a late scan port register one buffer earlier. Sections Power and
+Static drop and the bump lattice give the figures of r41, and the timing
+model check the figures of r41's views. The other figures of these notes
 are those of the layout that run r35 built from commit 8c17283, whose RTL
-lacked the last pressure-stop changes, and were not measured again.
+lacked the last pressure-stop changes and the parity-flight mend, and were
+not measured again.
 
 Clocks
 ------
@@ -209,19 +211,19 @@ is not a pin.
 Workload power
 ~~~~~~~~~~~~~~
 
-The figures below come from the sign-off power check of run r39, on the
+The figures below come from the sign-off power check of run r41, on the
 routed netlist of the current layout with the activity of the testbench's
 sustained workload. The figures are estimates, because the SRAMs have an
 abstract model with typical timing only.
 
 =========================================  ===========
-figure (run r39)                           TT, 0.7 V
+figure (run r41)                           TT, 0.7 V
 =========================================  ===========
-workload power                             191.4 mW
+workload power                             193.0 mW
 of it in the 18 SRAMs                      85.1 mW
-of it in the clock network                 13.9 mW
+of it in the clock network                 14.1 mW
 leakage                                    2.7 mW
-current per rail                           273 mA
+current per rail                           276 mA
 =========================================  ===========
 
 Every SRAM counts at its Liberty power (about 4.15 mW on the workload) plus
@@ -271,19 +273,20 @@ release 1.1 layout on the workload power (each rail's worst node):
 (44.99, 32.82), first plan      4.27%, NW 64x256 SRAM   4.27%, NE 64x256 SRAM
 ==============================  ======================  ======================
 
-Sign-off judged the requirement in run r39, on the current layout and the
-workload power: 1.70% on ``VDD`` (11.9 mV, at ``clkbuf_6_21_0_clk_band28588``) and
-1.63% on ``VSS`` (11.4 mV, at ``u_core.u_app.u_bank_b_0.u_macro_clock_buffer``). The flow's own analysis was
-not run on r39's power report. On r36's it read 1.83% and 1.55%, with the
+Sign-off judged the requirement in run r41, on the current layout and the
+workload power: 1.76% on ``VDD`` (12.3 mV, at ``clkbuf_leaf_311_clk_band23464``) and
+1.63% on ``VSS`` (11.4 mV, at the cell ``_107651_``). The flow's own analysis was
+not run on r41's power report. On r36's it read 1.83% and 1.55%, with the
 worst SRAMs at 1.17% (VC B0, ``VDD``) and 1.41% (VC B1, ``VSS``). The offsets in the table above were
 analysed on the release 1.1 layout and have not been analysed again. At the first plan's offset the same layout reads 4.27% on each
 rail, at the north corner SRAMs (run r29 measured 4.25% and 4.27% on the
 release 1.0 layout there).
 
 The chip's own drop, from its bumps down to those M9 straps, adds to the
-block's and is the chip's to budget. The block uses 12.5 mV of the 14 mV in
-sign-off (12.8 mV in the flow's analysis), so about 1.2 mV a rail is left
-for the chip's grid at this offset.
+block's and is the chip's to budget. The block uses up to 12.3 mV of the
+14 mV in sign-off (run r41; 12.8 mV in the flow's analysis of the release
+1.1 layout), so about 1.7 mV a rail is left for the chip's grid at this
+offset.
 
 Scan
 ----
@@ -468,16 +471,15 @@ hide a miss, and the two timers differ by more than 2 ps on a few gates (see
 below). Such an arc may be off by up to 2% of the clock period, 13.6 ps, so
 that the model never takes more than that of the top's margin.
 
-On the r39 layout (the CI dry run's build of cfbd934, the same
-``final.def``) the check compared 1,208 arcs at each corner and found no
-fault. ``make views view-checks`` took 13 minutes on r35, with the views
+On the r41 layout (the view checks of the sign-off run r41) the check
+compared 1,208 arcs at each corner and found no fault. ``make views view-checks`` took 13 minutes on r35, with the views
 written on 8 threads and the checks run on 4.
 
 ======  ==========================  ==============================  ======
 corner  worst difference            arc                             faults
 ======  ==========================  ==============================  ======
-SS      +9.38 ps (163.68, 154.30)   ``s_axi_araddr[10]`` setup      0
-FF      +5.19 ps (70.71, 65.52)     ``s_axi_araddr[10]`` setup      0
+SS      +4.55 ps (219.39, 214.84)   ``out_status_ready`` hold       0
+FF      +2.68 ps (-42.82, -45.50)   ``out_status_ready`` setup      0
 ======  ==========================  ==============================  ======
 
 Both worst arcs are pessimistic. With one tolerance of 2 ps both ways the

@@ -470,11 +470,12 @@ The bypass run now does, and fails on that mutant at its first AXI write. In
 the sign-off run r16 the default draw left only the four equivalent
 survivors of the table above.
 
-In runs r38 (commit 250e017) and r39 (cfbd934) the default draw left the
+In runs r38 (commit 250e017) to r41 (b74148d) the default draw left the
 same four survivors: the
 step_span, done_profile and pending mutants of the table, and one in the
-stop of a parity pass (layer_scheduler.sv:1082, ``parity_issue_done[s]``
-stuck at 1 in the condition that ends the pass). The twelve top-level runs
+stop of a parity pass (layer_scheduler.sv:1087 in r40 and r41, 1082
+before, ``parity_issue_done[s]`` stuck at 1 in the condition that ends the
+pass). The twelve top-level runs
 never stop a parity pass, so they cannot see it. The core test limit_end
 does: in a copy of the RTL with that mutant, the slot stops reading its
 parity pass and never leaves PARITY, and the test ends on its watchdog at
@@ -896,9 +897,10 @@ Known weaknesses
   start from zero and stop no parity pass. A mutant of those lines survives the sign-off
   command's mutant check. The core's tests line_rate and limit_end and the
   line-rate draws fail without them, but they are not part of that check.
-* The three lines that end a parity pass at a stop
-  (layer_scheduler.sv:1082 to 1084) are the only ones the twelve top-level
-  runs leave uncovered (run r38: lines 99.85%, branches 99.92%). The core
+* The condition that ends a parity pass at a stop and the two lines under
+  it (layer_scheduler.sv:1087 to 1089) are the only ones the twelve
+  top-level runs leave uncovered (run r41: lines 99.85%, branches 99.92%,
+  the sign-off command listing line 1087). The core
   test limit_end reaches them.
 * The stop always lands on the slot with the older codeword, so it can end
   a codeword that would have converged while the younger slot holds one

@@ -1,5 +1,5 @@
-r36: sign-off record of the current layout
-==========================================
+r36: sign-off record of commit 3a014eb
+======================================
 
 r36 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit 3a014eb, with an empty build folder, placed so that the lock is

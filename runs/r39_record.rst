@@ -1,5 +1,5 @@
-r39: sign-off record of the current layout
-==========================================
+r39: sign-off record of commit cfbd934
+======================================
 
 r39 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit cfbd934, with an empty build folder, placed so that the lock is

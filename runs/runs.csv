@@ -37,4 +37,6 @@ r35,8c17283 (mended),101178,339.984 x 315.63,"make signoff --record from a clean
 r36,3a014eb (mended),101178,339.984 x 315.63,current layout: make signoff --record from a clean checkout (7 + 92 min; SIGNOFF PASS 28 passed; drop 1.79% VDD and 1.45% VSS; power 192.11 mW),10.3,0.0,6.8,0,0 (deck),22241,15.8,r36_record.rst
 r37,85cf8da (mended),,339.984 x 315.63,"make signoff --record from a clean checkout, stopped in its timing analysis when the parity-pass window was found; flow figures",10.1,0.0,7.3,0,0 (router),,,r37_record_behind_level.rst
 r38,250e017 (mended),102222,339.984 x 315.63,"make signoff --record from a clean checkout (7 + 97 min); SIGNOFF FAIL on clocks: port_skew/func/SS/clk 37.5 ps at the last flop of scan chain 12",9.8,0.0,6.8,0,0 (deck),21872,,r38_record_port_skew.rst
-r39,cfbd934 (mended),102222,339.984 x 315.63,current layout: make signoff --record from a clean checkout (7 + 85 min; SIGNOFF PASS 28 passed; port skew 27.8 ps; drop 1.70% VDD and 1.63% VSS; power 191.36 mW),9.8,0.0,6.8,0,0 (deck),21872,13.3,r39_record.rst
+r39,cfbd934 (mended),102222,339.984 x 315.63,make signoff --record from a clean checkout (7 + 85 min; SIGNOFF PASS 28 passed; port skew 27.8 ps; drop 1.70% VDD and 1.63% VSS; power 191.36 mW),9.8,0.0,6.8,0,0 (deck),21872,13.3,r39_record.rst
+r40,2e78395 (mended),101211,339.984 x 315.63,"make signoff --record from a clean checkout (3 + 110 min); SIGNOFF FAIL on clocks: port_skew/func/SS/clk 34.1 ps at the first flop of scan chain 2",30.6,0.0,5.6,0,0 (deck),21933,17.6,r40_record_scan_in_skew.rst
+r41,b74148d (mended),101211,339.984 x 315.63,current layout: make signoff --record from a clean checkout (7 + 109 min; SIGNOFF PASS 28 passed; port skew 26.4 ps; drop 1.76% VDD and 1.63% VSS; power 193.01 mW),29.9,0.0,5.6,0,0 (deck),21934,17.6,r41_record.rst

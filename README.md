@@ -9,18 +9,18 @@ level on ASAP7 at 1.475 GHz (678 ps), with 18 SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The routed block of run r39 (written by `make picture` on the CI dry run's build of cfbd934, the same `final.def`): APP and VC macros in the
+The routed block of run r41 (written by `make picture` on the CI dry run's build of b74148d, the same `final.def`): APP and VC macros in the
 north row, input buffer and check memories in the south row, rotator and
 lanes in the band between them, with the signal wiring drawn over them. The
 supply grid is not drawn.
 
 ## Current layout
 
-The current layout is that of run r39, the sign-off record that `make
+The current layout is that of run r41, the sign-off record that `make
 signoff SIGNOFF_FLAGS=--record` built and judged from a clean checkout of
-commit cfbd934 with an empty build folder, placed so that the lock is
+commit b74148d with an empty build folder, placed so that the lock is
 compared. It is not a release: release 1.1 is the last one. Since release
-1.1 the RTL mends five faults, each with a test in the unit testbenches
+1.1 the RTL mends six faults, each with a test in the unit testbenches
 that fails on the RTL before its mend (verification notes, section Unit
 testbenches), and the constraints and flow mend three weaknesses:
 
@@ -46,6 +46,14 @@ testbenches), and the constraints and flow mend three weaknesses:
   stop after the limit ends the parity pass. Line-rate draws of the
   top-level testbench on generated cases (`make line-rate-sim`, a CI step)
   fail on any drop (verification notes, section Line-rate draws).
+- A pressure stop during a parity pass could hang the block for good. A
+  slot's count of parity row groups read and not yet checked had no reset
+  and its clear was overridden, so a count left by power-up, or by a core
+  reset that cut off a row group in flight, kept the stop from ever ending
+  the pass. The count is now kept in the parity pass only and is clear in
+  every other state. The core tests run from random initial values as well
+  as from zero, and the line-rate draws include stops of parity passes
+  from random initial values.
 - A framer that took one channel behind the other could deadlock the block.
   A decoded codeword's status word now enters the status queue when its
   decode ends, and a park area is free once its last park word has been
@@ -70,37 +78,34 @@ lowest 20 um of both check pairs' channels, which run r34 found too full
 for the static drop (floorplan notes, section Feed offset), and the ECO
 stage puts three delay buffers ahead of the core reset synchronizer's
 first stage, which run r35 found missing shift-mode hold (floorplan notes,
-section Routing). Run r37, on the first of the two scheduler changes
-(commit 85cf8da), was stopped before its verdict when the second was found.
-No ECO or metal-change script of an earlier layout is needed: every change
-is in the RTL, the constraints or the flow, and the layout is built from
-synthesis.
+section Routing). Since the scan order follows the clock tree, the first and last flop of a
+chain can sit on a late leaf; the ECO stage clocks any scan port's flop
+more than 25 ps after the mean one buffer earlier (floorplan notes, section
+Routing), three scan input registers in this layout. No ECO or
+metal-change script of an earlier layout is needed: every change is in the
+RTL, the constraints or the flow, and the layout is built from synthesis.
 
-Run r38 (commit 250e017) then failed one sign-off item: the last flop of
-scan chain 12, which drives `scan_out[12]`, took its clock 37.5 ps after the
-mean against sign-off's 33.9 ps for port registers, because the scan order
-reached a late leaf last. The ECO stage now clocks such a flop one buffer
-earlier (floorplan notes, section Routing), and run r39 judged the result.
-
-Run r39 built the flow in 7 minutes and ran the sign-off command in 85
-minutes, beside a CI dry run that built the same `final.def`, by SHA-256.
+Run r40, from commit 2e78395 before the ECO rule covered scan input
+registers, ended SIGNOFF FAIL on the port skew of one of them (run record
+r40). Run r41 built the flow in 7 minutes and ran the sign-off command in
+109 minutes, beside a CI dry run that built the same `final.def`, by SHA-256.
 The verdict was:
 
     SIGNOFF PASS pilotfish_ldpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- Power was judged: 191.36 mW on the workload at TT.
-- The static drop was judged: 1.70% on VDD (11.9 mV) and 1.63% on VSS
+- Power was judged: 193.01 mW on the workload at TT.
+- The static drop was judged: 1.76% on VDD (12.3 mV) and 1.63% on VSS
   (11.4 mV), against the specification's 2%.
 - The lock was compared and passed. Record was not applicable: `--record`
   writes the figures to `runs/signoff.csv` rather than comparing them.
 - Timing met in both modes at every corner with the skew window reserved:
-  setup +9.8 ps (func, SS), hold +6.8 ps (FF). Port skew 27.8 ps
+  setup +29.9 ps (func, SS), hold +5.6 ps (FF). Port skew 26.4 ps
   (at most 33.9 ps).
-- The view checks (`make view-checks` on the CI dry run's build of commit
-  cfbd934, the same `final.def`) passed: the timing models at SS and FF
-  within their tolerance on all 1,208 arcs (worst +9.38 ps and +5.19 ps,
-  both pessimistic), the abstract against the DEF, and both delivered SDC
-  files read alone.
+- The view checks (`make view-checks`, the second part of the same `make
+  signoff` run) passed: the timing models at SS and FF within their
+  tolerance on all 1,208 arcs (worst +4.55 ps and +2.68 ps, both
+  pessimistic), the abstract against the DEF, and both delivered SDC files
+  read alone.
 - The pending list holds only base_matrix, the project's own row.
 
 ## Release 1.1
@@ -213,8 +218,8 @@ before its verdict; r28 is the whole one.
 ## Targets and results
 
 The figures are those of the current layout: sign-off figures from run
-r39 (the sign-off record of commit cfbd934), and the project's own checks
-on the same layout (the CI dry run's build of commit cfbd934, the same
+r41 (the sign-off record of commit b74148d), and the project's own checks
+on the same layout (the CI dry run's build of commit b74148d, the same
 final.def by SHA-256), unless the run column names another. SRAM timing
 and power rest on the kit's typical-only macro model and the specification's
 memory power figures, so those figures are estimates. The block is one flat
@@ -222,24 +227,24 @@ level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +9.8 ps at SS, +97.1 ps at TT, +144.8 ps at FF; shift (resets timed as shift inputs): +2,115.3 ps at SS, +2,344.8 ps at TT, +2,378.1 ps at FF | r39, sign-off slack | met |
-| hold | 8 ps uncertainty, SS and FF | +18.8 ps at SS, +13.2 ps at TT, +6.8 ps at FF, worst of both modes | r39, sign-off slack | met |
-| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis, with a skew window of `axi_clk` from 20 ps early to 40 ps late reserved as uncertainty between the clocks | r39, sign-off slack | met |
-| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 29.3 ps of the mean (own check, limit 30 ps) | r39, sign-off slack and clocks; own clock-tree check | met |
-| core insertion delay | at most 380 ps at SS | mean 306.2 ps, latest 368.8 ps | own clock-tree check | met |
-| clock-pin slew | sign-off limit 60 ps at TT | 32.8 ps; port skew 27.8 ps (at most 33.9 ps) | r39, sign-off clocks | met |
-| SLVT share | at most 28% of cells | 13.3% of the final cells (14.6% at placement) | own SLVT check | met |
+| core clock | 678 ps at SS, 5% OCV, 20 ps setup uncertainty | func: +29.9 ps at SS, +116.6 ps at TT, +159.5 ps at FF; shift (resets timed as shift inputs): +2,201.9 ps at SS, +2,351.4 ps at TT, +2,377.3 ps at FF | r41, sign-off slack | met |
+| hold | 8 ps uncertainty, SS and FF | +22.6 ps at SS, +12.6 ps at TT, +5.6 ps at FF, worst of both modes | r41, sign-off slack | met |
+| AXI clock | 1356 ps, synchronous to the core clock | in the same analysis, with a skew window of `axi_clk` from 20 ps early to 40 ps late reserved as uncertainty between the clocks | r41, sign-off slack | met |
+| port budgets | LLR 270 ps, framer 340 ps, AXI 745 ps | every functional port path within its budget at SS, TT and FF; port registers within 25.5 ps of the mean (own check, limit 30 ps) | r41, sign-off slack and clocks; own clock-tree check | met |
+| core insertion delay | at most 380 ps at SS | mean 300.7 ps, latest 363.7 ps | own clock-tree check | met |
+| clock-pin slew | sign-off limit 60 ps at TT | 31.9 ps; port skew 26.4 ps (at most 33.9 ps) | r41, sign-off clocks | met |
+| SLVT share | at most 28% of cells | 17.6% of the final cells (15.6% at placement) | own SLVT check | met |
 | outline and pins | rectangle, aspect 1.0 to 1.3, frozen; pin order frozen | 339.984 x 315.630 um, aspect 1.08, 107,309 um2; 315 pins at the positions of `flow/pins.tsv`, 0 moved | frozen at RTL freeze; own floorplan check | met |
-| rotator region, global route | no layer above 90% | M4 61.0%, M2 59.5%, others lower | own congestion check | met |
-| routing | signals M1 to M7, power M8 and M9, no router marker | 0 router markers, 0 opens and shorts, no net above M7 (signals) or M9 (supply) | r39 flow and sign-off routing | met |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (258 rules, 0 violations), LVS passed (0 opens of 133,616 nets, 0 shorts) | r39, sign-off drc and lvs | met |
-| static IR drop | at most 2% per rail | 1.70% (VDD, 11.9 mV) and 1.63% (VSS, 11.4 mV) at the worst node; with the lattice placed as the integration notes require | r39, sign-off ir | met |
-| power | workload at TT | 191.36 mW, of which 85.12 mW in the SRAMs (estimate), 13.94 mW in the clock network, 2.66 mW leakage | r39, sign-off power | measured |
+| rotator region, global route | no layer above 90% | M4 60.3%, M2 59.5%, others lower | own congestion check | met |
+| routing | signals M1 to M7, power M8 and M9, no router marker | 0 router markers, 0 opens and shorts, no net above M7 (signals) or M9 (supply) | r41 flow and sign-off routing | met |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | DRC passed (258 rules, 0 violations), LVS passed (0 opens of 131,524 nets, 0 shorts) | r41, sign-off drc and lvs | met |
+| static IR drop | at most 2% per rail | 1.76% (VDD, 12.3 mV) and 1.63% (VSS, 11.4 mV) at the worst node; with the lattice placed as the integration notes require | r41, sign-off ir | met |
+| power | workload at TT | 193.01 mW, of which 85.12 mW in the SRAMs (estimate), 14.11 mW in the clock network, 2.72 mW leakage | r41, sign-off power | measured |
 | hold cells | none given | not counted on this layout; r36 had 9,532 after the tree and 15,140 at the end | own count on r36's layout | measured |
-| row-group latency | at most 11 cycles | 11 cycles, worst of 3,032 row groups of both slots (stage-0 read of a group's last edge to the macro write of its first updated word) | core unit test, every run of `tests/core/run.sh`, which fails above 11 | met |
-| line rate | no drop at line rate, with the framer taking both channels | 0 drops in 748 line-rate draws of nine kinds, 100 of them the sustained workload with no pressure stop; largest fill 246 of 256 words | `tests/line_rate/run.sh` on the RTL of 250e017 (the same as cfbd934's) | met in the draws |
-| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r39 | met |
-| size | about 80,000 cells, LANES 64 or 128 | 102,222 synthesized cells at LANES = 128 (101,559 logic cells in the final netlist) | r39 | see below |
+| row-group latency | at most 11 cycles | 11 cycles, worst of 3,320 row groups of both slots (stage-0 read of a group's last edge to the macro write of its first updated word) | core unit test, every run of `tests/core/run.sh`, which fails above 11 | met |
+| line rate | no drop at line rate, with the framer taking both channels | 0 drops and no hang in 132 line-rate draws of ten kinds, 32 of them from random initial values; largest fill 246 of 256 words. Before the parity-flight mend, 0 drops in 748 draws of nine kinds, 100 of them the sustained workload with no pressure stop | `tests/line_rate/run.sh` in the CI dry run at b74148d; the 748 on the RTL of 250e017 | met in the draws |
+| throughput | at most 2048 cycles per codeword | 1563 (`FIGURE cycles_per_codeword`) | bench run workload, r41 | met |
+| size | about 80,000 cells, LANES 64 or 128 | 101,211 synthesized cells at LANES = 128 (100,575 logic cells in the final netlist) | r41 | see below |
 
 LANES is 128. The first full synthesis gave 99,950 cells, inside the
 corrected estimate of 80,000 to 100,000 of the design review (finding R12).
@@ -281,9 +286,10 @@ Closed:
   check, the unit testbenches with the row-group latency check, the timing
   model against flat timing, the abstract against the layout and the
   delivered SDC read alone.
-- The five RTL faults found at the ports since release 1.1 (status queue
+- The six RTL faults found at the ports since release 1.1 (status queue
   overflow, PRESSURE count, pressure stop barred at line rate, framer-order
-  deadlock, drops behind an undecodable codeword with mixed profiles), each
+  deadlock, drops behind an undecodable codeword with mixed profiles, the
+  hang of a pressure stop during a parity pass), each
   with a unit test that fails on the RTL before its mend, and the frozen pin
   order, the clock skew window and the standalone hand-off SDC (section
   Current layout).
@@ -294,7 +300,7 @@ Closed:
 
 Open:
 
-- The current layout (r39) is not a release: the release bars (`signoff
+- The current layout (r41) is not a release: the release bars (`signoff
   run --release`) have not been run on it.
 - The framer-order bounds, the long drop run and the sequence wrap are
   tested in the formatter's unit testbench with a model of the decode core,
@@ -335,10 +341,10 @@ bypass being the last change then. The outline is fixed with it: 339.984 x
 315.630 um, die and core alike, aspect 1.08 (the specification's section
 Floorplan and clocking), and so is the pin order (`flow/pins.tsv`). Any
 later RTL change needs a reason from a report, a review finding or a failing
-test. The RTL changed since for five faults found at the ports, each with a
+test. The RTL changed since for six faults found at the ports, each with a
 test that fails on the RTL before its mend (section Current layout), in
 commits c324069, 5a14487, 042d0ca, 87c8a9d, 937fb2a, 775cda1, f98d704,
-85cf8da and 250e017.
+85cf8da, 250e017 and 2e78395.
 
 ## Building and testing
 
@@ -357,15 +363,16 @@ simulator, the flow at full size through detailed
 routing, the ECO stage, fill and the GDS, the floorplan, scan, congestion,
 SLVT, clock-tree, routing and slack checks, the early sign-off on the placed
 DEF, the equivalence check of the routed netlist against the RTL, the scan
-shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit cfbd934, beside the sign-off run r39, passed all 17 steps (`ci: 17 passed, 0 failed, 0 not run, in 1172 s`), and built the same `final.def` as r39, by SHA-256. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
+shift simulation, the four-state reset check and the hand-off views. The steps run in two lanes side by side: the layout lane from placement to the hand-off views, and the function lane (tests, function checks and both simulations), which needs no layout. A dry run of `.ci/run` from a clean checkout of commit b74148d, beside the sign-off run r41, passed all 17 steps (`ci: 17 passed, 0 failed, 0 not run, in 1607 s`), and built the same `final.def` as r41, by SHA-256. The last dry run with the steps one after another (commit dacd4a7) took 35.0 minutes.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
 eco`, `make final`, `make gds`, `make views`, `make view-checks`, `make
 pin-table`, `make checks`, `make picture`, `make ir` (the flow's own static
 drop analysis on a sign-off power report), `make regrid` (a trial grid on an
 existing layout) and `make signoff`, which runs every check of the sign-off
-command on the final layout and then the view checks (92 minutes in r39
-with the flow, before the view checks).
+command on the final layout and then the view checks (116 minutes in r41
+with the flow, before the view checks, with another sign-off run beside
+it).
 
 The project needs the sign-off command (`signoff`, the project's sign-off),
 Python 3 with NumPy and pytest, Verilator, OpenROAD with OpenSTA, KLayout,
