@@ -476,10 +476,11 @@ step_span, done_profile and pending mutants of the table, and one in the
 stop of a parity pass (layer_scheduler.sv:1087 in r40 and r41, 1082
 before, ``parity_issue_done[s]`` stuck at 1 in the condition that ends the
 pass). The twelve top-level runs
-never stop a parity pass, so they cannot see it. The core test limit_end
-does: in a copy of the RTL with that mutant, the slot stops reading its
-parity pass and never leaves PARITY, and the test ends on its watchdog at
-200,001 cycles while the other seven core tests pass.
+never stop a parity pass, so they cannot see it. The core tests limit_end
+and parity_reset do: in a copy of the RTL of b74148d with that mutant, the
+slot stops reading its parity pass and never leaves PARITY, and both tests
+end on their watchdog at 200,001 cycles, from zero and from random initial
+values, while the other seven core tests pass.
 
 A second draw (seed 2) left six survivors. The lanes run was added for one
 of them, and the others are equivalent or out of reach.
